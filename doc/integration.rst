@@ -1,0 +1,56 @@
+=================
+Integration notes
+=================
+
+Funen-FXD is placed eight times in the gateway, once for each client port. Each copy is one flat hard block with its
+own ``clk_core`` and ``clk_csr`` pins, and it shares nothing with the other copies.
+
+Bring-up
+========
+
+1. Hold ``rst_core_n`` and ``rst_csr_n`` low together, with both clocks running, for at least four ``clk_csr``
+   cycles. Only this sets the hash seed, the displacement table and ``CONTROL`` to their initial values, so the
+   block comes up quiesced.
+2. Release both resets. ``rx_ready`` stays 0 while ``CONTROL.QUIESCE`` is 1.
+3. Load the message-type table, the group descriptors, the displacement table, the hash seed and the dictionary over
+   the register port. Choose the seed and the displacement values offline: sort the keys by displacement index,
+   largest groups first, and give each group a displacement value with which every key lands in a row with a free
+   way. Read back what you need.
+4. Clear ``CONTROL.QUIESCE``. The block takes its first beat within three cycles.
+
+To change a table later, set ``CONTROL.QUIESCE``, wait for ``STATUS.QUIESCED``, load, and clear ``CONTROL.QUIESCE``
+again. A table access made while ``STATUS.QUIESCED`` is 0 has no effect and sets ``STATUS.TABLE_ERROR``, which you
+should check after every load.
+
+Resets
+======
+
+Either reset may be used alone. A core reset drops every message in flight without a record or an event, keeps all
+tables and settings, and sets ``STATUS.CORE_RESET``. If it came in the middle of a table load, restart the load.
+The risk gate's receiver must be reset with ``rst_core_n``, because a record that was half sent when the reset
+began is never finished. The offload engine should also restart the message that was open, since the block discards
+beats until the next ``rx_start``.
+
+A register-port reset alone leaves traffic running. An access in flight at that reset may or may not have taken
+effect, so repeat it.
+
+Timing at the ports
+===================
+
+The port budgets below are the outside delays that the block was closed against, counted from the mean clock
+arrival at the block's port registers. Every input is driven by the equivalent of ``BUFx2_ASAP7_75t_L`` and every
+output sees 10 fF.
+
+.. table:: Port budgets in mode ``func``
+
+   ==================  =========  ==============================
+   ports               clock      outside delay, input and output
+   ==================  =========  ==============================
+   ``rx_*``            clk_core   765 ps
+   ``rec_*``           clk_core   530 ps
+   ``rej_*``           clk_core   470 ps
+   ``csr_*``           clk_csr    5.0 ns
+   others              clk_core   765 ps
+   ==================  =========  ==============================
+
+In mode ``shift`` both clocks run at 10 ns and every port has 5.0 ns. ``scan_en`` must be 0 in mode ``func``.
