@@ -255,7 +255,7 @@ Reject event
    15:0    message number
    25:16   session
    31:26   reason code
-   39:32   MsgType character when field 35 was decoded as one byte, else 0
+   39:32   MsgType character when field 35 holds one byte below 0x80, else 0
    47:40   zero
    ======  ==================================================================
 

@@ -1,0 +1,317 @@
+// Group contexts and deferred checks
+
+module fxd_group_contexts
+  import fxd_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   beat_valid,
+  input  logic                   beat_first,
+  input  logic                   beat_last,
+  input  logic [5:0]             beat_slot,
+  input  logic                   beat_has_slot,
+  input  logic [LANES+2:0]       close_valid,
+  input  logic [LANES+2:0][5:0]  close_group,
+  input  logic [LANES+2:0][5:0]  close_parent,
+  input  logic [LANES+2:0][7:0]  close_count,
+  input  logic [LANES+2:0][47:0] close_mask,
+  input  logic [LANES-1:0]       unopened,
+  output logic                   desc_read,
+  output logic [5:0]             desc_addr,
+  input  logic [255:0]           desc_rdata,
+  output logic                   check_failed,
+  output logic                   check_pending,
+  output logic                   resolve_valid,
+  output logic [5:0]             resolve_slot,
+  output logic                   resolve_failed,
+  output logic [2:0]             descriptor_return,
+  output logic                   idle
+);
+
+  // One entry for each descriptor credit, so a closing level always finds room. A context is held by its stack
+  // level while the group is open and enters this queue when the level closes, which is the order in which the
+  // checks are served. An open group therefore never holds up the checks behind it.
+  localparam int CONTEXTS = DESCRIPTOR_CREDITS;
+  localparam int SOURCES = LANES + 3;
+  localparam int BANKS = 8;
+
+  typedef struct packed {
+    logic [5:0]  group;
+    logic [5:0]  parent;
+    logic [7:0]  count;
+    logic [47:0] mask;
+    logic [5:0]  slot;
+    logic        has_slot;
+    logic        first;
+  } context_t;
+
+  // Ring pointers with a wrap bit: queue tail, descriptor read, completion
+  logic [5:0] tail;
+  logic [5:0] issue;
+  logic [5:0] done;
+
+  // Rank the beat's closes
+  logic [SOURCES-1:0][2:0] rank;
+  logic [2:0]              closed;
+
+  always_comb begin
+    closed = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      rank[s] = closed;
+      closed = closed + 3'(close_valid[s]);
+    end
+  end
+
+  // Track the message in G2
+  logic       message_open;
+  logic       has_context;
+  logic [5:0] first_context;
+
+  assign message_open = has_context && !beat_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      has_context <= 1'b0;
+      first_context <= '0;
+    end else if (beat_valid) begin
+      has_context <= message_open || closed != '0;
+      if (!message_open) begin
+        first_context <= tail;
+      end
+    end
+  end
+
+  // Steer each close to its bank. A beat closes at most seven levels, so consecutive entries from the tail fall
+  // in distinct banks of eight.
+  context_t [BANKS-1:0] bank_context;
+  logic [BANKS-1:0]     bank_end;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_context[b] = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        if (close_valid[s] && tail[2:0] + rank[s] == 3'(b)) begin
+          bank_context[b].group = close_group[s];
+          bank_context[b].parent = close_parent[s];
+          bank_context[b].count = close_count[s];
+          bank_context[b].mask = close_mask[s];
+        end
+      end
+      bank_context[b].slot = beat_slot;
+      bank_context[b].has_slot = beat_has_slot;
+      bank_context[b].first = 3'(b) == tail[2:0] && !message_open;
+      bank_end[b] = beat_last && 3'(b) == tail[2:0] + closed - 3'd1;
+    end
+  end
+
+  // Mark the last context of a message at its end. When that check has already completed, the entry is free and
+  // the mark is overwritten when the entry is taken again.
+  logic [5:0] done_next;
+  logic       complete;
+  logic       mark;
+
+  assign done_next = done + 6'(complete);
+  assign mark = beat_valid && beat_last && closed == '0 && message_open;
+
+  // Context queue
+  logic [CONTEXTS-1:0]     tail_select;
+  logic [CONTEXTS-1:0]     context_end;
+  context_t [CONTEXTS-1:0] contexts;
+
+  always_comb begin
+    for (int e = 0; e < CONTEXTS; e++) begin
+      tail_select[e] = tail[4:0] == 5'(e);
+    end
+  end
+
+  for (genvar e = 0; e < CONTEXTS; e++) begin : g_context
+    localparam int BANK = e % BANKS;
+
+    logic     write;
+    logic     mark_write;
+    logic     clk_entry;
+    context_t entry;
+
+    // Entry e takes rank r when it lies r entries past the tail
+    always_comb begin
+      write = 1'b0;
+      for (int r = 0; r < SOURCES; r++) begin
+        write = write || (tail_select[(e - r + CONTEXTS) % CONTEXTS] && closed > 3'(r));
+      end
+    end
+
+    assign mark_write = mark && tail_select[(e + 1) % CONTEXTS];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        context_end[e] <= 1'b0;
+      end else if (write) begin
+        context_end[e] <= bank_end[BANK];
+      end else if (mark_write) begin
+        context_end[e] <= 1'b1;
+      end
+    end
+
+    fxd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      entry <= bank_context[BANK];
+    end
+
+    assign contexts[e] = entry;
+  end
+
+  // Read the descriptor of the oldest queued context. The entry is also selected by a one-hot copy of the read
+  // pointer, because a binary pointer would drive every bit of all 32 entries.
+  logic                issue_ready;
+  logic [CONTEXTS-1:0] issue_select;
+  logic [CONTEXTS-1:0] select_r1;
+  logic                read_r1;
+  logic                check_r2;
+
+  assign issue_ready = issue != tail;
+  assign desc_read = issue_ready;
+
+  always_comb begin
+    desc_addr = '0;
+    for (int e = 0; e < CONTEXTS; e++) begin
+      desc_addr = desc_addr | (issue_select[e] ? contexts[e].group : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_select <= CONTEXTS'(1);
+      read_r1 <= 1'b0;
+      check_r2 <= 1'b0;
+    end else begin
+      if (issue_ready) begin
+        issue_select <= {issue_select[CONTEXTS-2:0], issue_select[CONTEXTS-1]};
+      end
+      read_r1 <= issue_ready;
+      check_r2 <= read_r1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_r1 <= issue_select;
+  end
+
+  // Register the descriptor next to the macro's output, and the context beside it
+  logic        clk_r2;
+  context_t    selected;
+  context_t    checked;
+  descriptor_t descriptor_r2;
+
+  always_comb begin
+    selected = '0;
+    for (int e = 0; e < CONTEXTS; e++) begin
+      selected = selected | (select_r1[e] ? contexts[e] : '0);
+    end
+  end
+
+  fxd_clock_gate u_gate_r2 (
+    .clk         (clk),
+    .enable      (read_r1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_r2)
+  );
+
+  always_ff @(posedge clk_r2) begin
+    descriptor_r2 <= descriptor_t'(desc_rdata[63:0]);
+    checked <= selected;
+  end
+
+  // Check the oldest context against its descriptor
+  logic check_fails;
+  logic failed_message;
+  logic failed_run;
+
+  assign check_fails = !descriptor_r2.valid
+                       || descriptor_r2.parent != checked.parent
+                       || checked.count > descriptor_r2.max_count
+                       || (descriptor_r2.required & ~checked.mask) != '0;
+  assign failed_run = (failed_message && !checked.first) || check_fails;
+  assign complete = check_r2;
+
+  // Advance the pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= '0;
+      issue <= '0;
+      done <= '0;
+      failed_message <= 1'b0;
+    end else begin
+      tail <= tail + 6'(closed);
+      issue <= issue + 6'(issue_ready);
+      done <= done_next;
+      if (complete) begin
+        failed_message <= failed_run;
+      end
+    end
+  end
+
+  // Resolve a pending message when its last check completes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resolve_valid <= 1'b0;
+      resolve_slot <= '0;
+      resolve_failed <= 1'b0;
+    end else begin
+      resolve_valid <= complete && context_end[done[4:0]] && checked.has_slot;
+      if (complete) begin
+        resolve_slot <= checked.slot;
+        resolve_failed <= failed_run;
+      end
+    end
+  end
+
+  // Report the message's checks at its last beat, which closes all its levels. Checks complete in queue order and
+  // the message's own are the newest, so one is still pending exactly when the queue is not empty.
+  logic       current_open;
+  logic [5:0] completed_offset;
+  logic       belongs;
+
+  assign current_open = has_context && !(beat_valid && beat_first);
+  assign completed_offset = done - first_context;
+  assign belongs = current_open && !completed_offset[5];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_failed <= 1'b0;
+      check_pending <= 1'b0;
+    end else begin
+      check_failed <= (check_failed && !(beat_valid && beat_first)) || (complete && check_fails && belongs);
+      check_pending <= closed != '0 || (message_open && tail != done_next);
+    end
+  end
+
+  // Return the credits of count tags
+  logic [2:0] unopened_count;
+
+  always_comb begin
+    unopened_count = '0;
+    for (int j = 0; j < LANES; j++) begin
+      unopened_count = unopened_count + 3'(unopened[j]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      descriptor_return <= '0;
+    end else begin
+      descriptor_return <= unopened_count + 3'(complete);
+    end
+  end
+
+  assign idle = tail == done && descriptor_return == '0;
+
+endmodule
