@@ -75,8 +75,9 @@ An access is a four-phase handshake on ``clk_csr``:
 3. The requester lowers ``csr_req``.
 4. The block lowers ``csr_ack``. The next access may start once ``csr_ack`` is 0.
 
-An access takes about 12 ``clk_csr`` cycles, for the two synchronizers each way. ``csr_ack`` stays 0 while
-``rst_csr_n`` is active. Accesses to addresses that the map does not list are acknowledged, read as 0 and have no
+An access takes about 10 ``clk_csr`` cycles, for the two synchronizers each way. ``csr_ack`` falls within three
+``clk_csr`` cycles after ``rst_csr_n`` falls, because the reset is synchronized, and then stays 0 until the reset
+ends. Accesses to addresses that the map does not list are acknowledged, read as 0 and have no
 effect.
 
 Register map

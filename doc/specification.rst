@@ -304,7 +304,8 @@ P1 pops a beat only when everything it may need later is free:
 The staging slots are a ring of 64, taken in message order at P1 and freed in the same order by egress. The reject
 queue has 16 entries. An accepted message returns its entry when it is accepted, and a rejected one when its event
 leaves. The descriptor queue has 32 credits. In a sustained run of messages without groups, fields return their
-credits six cycles after P1, so at four fields a beat 24 credits are in use and the ingress never waits for them.
+credits seven cycles after P1 charged them, so at four fields a beat 28 credits are in use and the ingress never waits
+for them.
 
 Staging and egress
 ------------------

@@ -143,6 +143,9 @@ module fxd
   logic                  beat_valid_p1;
   logic [127:0]          beat_data_p1;
   logic [4:0]            beat_bytes_p1;
+  logic [15:0]           beat_in_beat_p1;
+  logic [15:0]           beat_soh_p1;
+  logic [15:0]           beat_equals_p1;
   logic                  beat_first_p1;
   logic                  beat_last_p1;
   logic                  beat_truncated_p1;
@@ -172,6 +175,9 @@ module fxd
     .beat_valid_p1           (beat_valid_p1),
     .beat_data_p1            (beat_data_p1),
     .beat_bytes_p1           (beat_bytes_p1),
+    .beat_in_beat_p1         (beat_in_beat_p1),
+    .beat_soh_p1             (beat_soh_p1),
+    .beat_equals_p1          (beat_equals_p1),
     .beat_first_p1           (beat_first_p1),
     .beat_last_p1            (beat_last_p1),
     .beat_truncated_p1       (beat_truncated_p1),
@@ -208,6 +214,9 @@ module fxd
     .beat_valid_p1          (beat_valid_p1),
     .beat_data_p1           (beat_data_p1),
     .beat_bytes_p1          (beat_bytes_p1),
+    .beat_in_beat_p1        (beat_in_beat_p1),
+    .beat_soh_p1            (beat_soh_p1),
+    .beat_equals_p1         (beat_equals_p1),
     .beat_first_p1          (beat_first_p1),
     .beat_last_p1           (beat_last_p1),
     .beat_truncated_p1      (beat_truncated_p1),

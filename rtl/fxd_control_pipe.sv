@@ -32,20 +32,25 @@ module fxd_control_pipe
   for (genvar s = 1; s <= STAGES; s++) begin : g_stage
     logic            stage_clk;
     logic            valid_q;
+    beat_ctl_t       previous;
     beat_ctl_t       next;
     logic [BITS-2:0] control_q;
 
+    assign previous = stage[s-1];
+
     // Complete the framing reason on its way into L2
-    always_comb begin
-      next = stage[s-1];
-      if (s == 2) begin
+    if (s == 2) begin : g_framing
+      always_comb begin
+        next = previous;
         next.framing_reason = framing_reason_l1;
       end
+    end else begin : g_copy
+      assign next = previous;
     end
 
     fxd_clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (stage[s-1].valid),
+      .enable      (previous.valid),
       .test_enable (scan_en),
       .gated_clk   (stage_clk)
     );
@@ -54,7 +59,7 @@ module fxd_control_pipe
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else begin
-        valid_q <= stage[s-1].valid;
+        valid_q <= previous.valid;
       end
     end
 

@@ -22,6 +22,22 @@ module fxd_framing
     return character >= 8'h30 && character <= 8'h39;
   endfunction
 
+  // Unpack the lanes
+  logic [LANES-1:0]        lane_valid;
+  logic [LANES-1:0][19:0]  lane_tag;
+  logic [LANES-1:0][127:0] lane_value;
+  logic [LANES-1:0][4:0]   lane_length;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_unpack
+    field_t field;
+
+    assign field = fields_t2[k];
+    assign lane_valid[k] = field.valid;
+    assign lane_tag[k] = field.tag_bcd;
+    assign lane_value[k] = field.value;
+    assign lane_length[k] = field.value_length;
+  end
+
   // Restart the message state on a first beat
   logic        message_start;
   logic [1:0]  count_q;
@@ -57,35 +73,37 @@ module fxd_framing
 
   always_comb begin
     logic ten_so_far;
-    logic ten_in_beat;
     ten_so_far = ten_seen;
-    ten_in_beat = 1'b0;
     for (int k = 0; k < LANES; k++) begin
-      logic [2:0] index;
-      logic       digits_ok;
-      valid[k] = fields_t2[k].valid;
+      logic [2:0]   index;
+      logic         digits_ok;
+      logic [127:0] value;
+      logic [4:0]   length;
+      value = lane_value[k];
+      length = lane_length[k];
+      valid[k] = lane_valid[k];
       index = 3'(count) + 3'(k);
       position[k] = index > 3'd3 ? 2'd3 : index[1:0];
-      is_begin[k] = fields_t2[k].tag_bcd == 20'h00008;
-      is_length[k] = fields_t2[k].tag_bcd == 20'h00009;
-      is_type[k] = fields_t2[k].tag_bcd == 20'h00035;
-      is_checksum[k] = fields_t2[k].tag_bcd == 20'h00010;
+      is_begin[k] = lane_tag[k] == 20'h00008;
+      is_length[k] = lane_tag[k] == 20'h00009;
+      is_type[k] = lane_tag[k] == 20'h00035;
+      is_checksum[k] = lane_tag[k] == 20'h00010;
 
       // Compare BeginString in message order
-      begin_ok[k] = fields_t2[k].value_length == 5'd7;
+      begin_ok[k] = length == 5'd7;
       for (int b = 0; b < 7; b++) begin
-        begin_ok[k] = begin_ok[k] && fields_t2[k].value[8*b +: 8] == BEGIN_STRING_VALUE[8*(6-b) +: 8];
+        begin_ok[k] = begin_ok[k] && value[8*b +: 8] == BEGIN_STRING_VALUE[8*(6-b) +: 8];
       end
 
       // Check one to five digits
       digits_ok = 1'b1;
       for (int b = 0; b < 5; b++) begin
-        if (5'(b) < fields_t2[k].value_length) begin
-          digits_ok = digits_ok && is_digit(fields_t2[k].value[8*b +: 8]);
+        if (5'(b) < length) begin
+          digits_ok = digits_ok && is_digit(value[8*b +: 8]);
         end
       end
-      length_ok[k] = fields_t2[k].value_length != 5'd0 && fields_t2[k].value_length <= 5'd5 && digits_ok;
-      type_ok[k] = fields_t2[k].value_length == 5'd1 && !fields_t2[k].value[7];
+      length_ok[k] = length != 5'd0 && length <= 5'd5 && digits_ok;
+      type_ok[k] = length == 5'd1 && !value[7];
 
       // Check the order of the framing fields
       ten_before[k] = ten_so_far;
@@ -95,37 +113,50 @@ module fxd_framing
                                  || (position[k] == 2'd3 && (is_begin[k] || is_length[k] || is_type[k]))
                                  || ten_before[k]);
       type_lane[k] = valid[k] && position[k] == 2'd2 && is_type[k] && !type_ok[k];
-      ten_lane[k] = valid[k] && is_checksum[k] && !ten_in_beat;
-      ten_so_far = ten_so_far || (valid[k] && is_checksum[k]);
-      ten_in_beat = ten_in_beat || (valid[k] && is_checksum[k]);
+      ten_lane[k] = valid[k] && is_checksum[k];
+      ten_so_far = ten_so_far || ten_lane[k];
     end
   end
 
-  // Align the digits of the message's second field to the right when it ends in this beat. Its tag is
-  // not checked here, because a second field other than 9 is a HEADER error, which ranks lower.
-  logic        nine_here;
-  logic [1:0]  nine_index;
-  field_t      nine_field;
-  logic [16:0] nine_end;
-  logic [3:0]  nine_digit [5];
-  logic        nine_format_bad;
+  // Align the digits of lanes 0 and 1 to the right, for the message's second field, which ends in one of
+  // them when it ends in this beat. Its tag is not checked here, because a second field other than 9 is
+  // a HEADER error, which ranks lower.
+  logic             nine_here;
+  logic [1:0]       nine_index;
+  logic [16:0]      nine_end;
+  logic             nine_format_bad;
+  logic [1:0][19:0] aligned_digits;
+  logic [1:0]       below_hundred;
+  logic [1:0][6:0]  small_value;
+  logic [19:0]      nine_digits;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      logic [127:0] value;
+      logic [19:0]  digits;
+      value = lane_value[j];
+      digits = 20'd0;
+      for (int p = 0; p < 5; p++) begin
+        for (int length = 1; length <= 5; length++) begin
+          if (p < length && lane_length[j] == 5'(length)) begin
+            digits[4*p +: 4] = value[8*(length-1-p) +: 4];
+          end
+        end
+      end
+      aligned_digits[j] = digits;
+    end
+  end
+
+  for (genvar j = 0; j < 2; j++) begin : g_small
+    assign below_hundred[j] = aligned_digits[j][19:8] == 12'd0;
+    assign small_value[j] = 7'(aligned_digits[j][7:4]) * 7'd10 + 7'(aligned_digits[j][3:0]);
+  end
 
   assign nine_index = count == 2'd0 ? 2'd1 : 2'd0;
   assign nine_here = count <= 2'd1 && valid[nine_index];
-  assign nine_field = fields_t2[nine_index];
   assign nine_end = base_t2 + 17'(soh_position_t2[nine_index]) + 17'd1;
   assign nine_format_bad = nine_here && !length_ok[nine_index];
-
-  always_comb begin
-    for (int p = 0; p < 5; p++) begin
-      nine_digit[p] = 4'd0;
-      for (int length = 1; length <= 5; length++) begin
-        if (p < length && nine_field.value_length == 5'(length)) begin
-          nine_digit[p] = nine_field.value[8*(length-1-p) +: 4];
-        end
-      end
-    end
-  end
+  assign nine_digits = aligned_digits[nine_index[0]];
 
   // Check CheckSum and BodyLength as if field 10 were in each lane, and choose by its lane afterwards
   logic [16:0]      nine_value;
@@ -150,30 +181,31 @@ module fxd_framing
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
+      logic [127:0] value;
       logic [7:0]  ten_bytes;
       logic [7:0]  sum_before;
       logic [9:0]  checksum_value;
       logic        format_ok;
-      logic [3:0]  near_count;
-      logic        near_match;
+      logic [1:0]  near_match;
       logic        far_match;
 
       // Take away the bytes of "10=nnn" and its SOH, with a '0' for each leading zero of the tag
-      ten_bytes = 8'h6f + 8'h30 * 8'(tag_digits_t2[k] - 3'd1) + fields_t2[k].value[7:0]
-                + fields_t2[k].value[15:8] + fields_t2[k].value[23:16];
+      value = lane_value[k];
+      ten_bytes = 8'h6f + 8'h30 * 8'(tag_digits_t2[k] - 3'd1) + value[7:0] + value[15:8] + value[23:16];
       sum_before = sum_t2 - ten_bytes;
-      checksum_value = 10'(fields_t2[k].value[3:0]) * 10'd100 + 10'(fields_t2[k].value[11:8]) * 10'd10
-                     + 10'(fields_t2[k].value[19:16]);
-      format_ok = fields_t2[k].value_length == 5'd3 && is_digit(fields_t2[k].value[7:0])
-               && is_digit(fields_t2[k].value[15:8]) && is_digit(fields_t2[k].value[23:16]);
+      checksum_value = 10'(value[3:0]) * 10'd100 + 10'(value[11:8]) * 10'd10 + 10'(value[19:16]);
+      format_ok = lane_length[k] == 5'd3 && is_digit(value[7:0]) && is_digit(value[15:8])
+               && is_digit(value[23:16]);
       checksum_ok[k] = format_ok && checksum_value == 10'(sum_before);
 
       // Count from the end of field 9 to the start of field 10, in this beat or across beats
-      near_count = before_ten[k] - soh_position_t2[nine_index];
-      near_match = nine_digit[4] == 4'd0 && nine_digit[3] == 4'd0 && nine_digit[2] == 4'd0
-                && 7'(nine_digit[1]) * 7'd10 + 7'(nine_digit[0]) == 7'(near_count);
+      for (int j = 0; j < 2; j++) begin
+        logic [3:0] near_count;
+        near_count = before_ten[k] - soh_position_t2[j];
+        near_match[j] = below_hundred[j] && small_value[j] == 7'(near_count);
+      end
       far_match = ten_start[k] - nine_end_q == nine_value;
-      length_match[k] = nine_here ? near_match : far_match;
+      length_match[k] = nine_here ? near_match[nine_index[0]] : far_match;
     end
   end
 
@@ -242,31 +274,41 @@ module fxd_framing
   always_ff @(posedge clk) begin
     if (nine_here) begin
       nine_end_q <= nine_end;
-      nine_digits_q <= {nine_digit[4], nine_digit[3], nine_digit[2], nine_digit[1], nine_digit[0]};
+      nine_digits_q <= nine_digits;
     end
     if (ctl_t2.valid && any_field) begin
       previous_end_q <= last_end;
     end
   end
 
-  // Keep the lowest reason of the message
+  // Keep the reasons known before L1 and the missing field 10 beside the message flags, and rank them all
+  // after the register, where L2 has time for it
+  logic [5:0] early_reason_q;
+  logic       missing_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      framing_reason_l1 <= REASON_NONE;
+      early_reason_q <= REASON_NONE;
+      missing_q <= 1'b0;
     end else if (ctl_t2.valid) begin
-      if (ctl_t2.framing_reason != REASON_NONE) begin
-        framing_reason_l1 <= reason_e'(ctl_t2.framing_reason);
-      end else if (header_now || missing_ten) begin
-        framing_reason_l1 <= REASON_HEADER;
-      end else if (body_now) begin
-        framing_reason_l1 <= REASON_BODY_LENGTH;
-      end else if (checksum_now) begin
-        framing_reason_l1 <= REASON_CHECKSUM;
-      end else if (type_now) begin
-        framing_reason_l1 <= REASON_MSG_TYPE;
-      end else begin
-        framing_reason_l1 <= REASON_NONE;
-      end
+      early_reason_q <= ctl_t2.framing_reason;
+      missing_q <= missing_ten;
+    end
+  end
+
+  always_comb begin
+    if (early_reason_q != REASON_NONE) begin
+      framing_reason_l1 = reason_e'(early_reason_q);
+    end else if (header_q || missing_q) begin
+      framing_reason_l1 = REASON_HEADER;
+    end else if (body_q) begin
+      framing_reason_l1 = REASON_BODY_LENGTH;
+    end else if (checksum_q) begin
+      framing_reason_l1 = REASON_CHECKSUM;
+    end else if (type_q) begin
+      framing_reason_l1 = REASON_MSG_TYPE;
+    end else begin
+      framing_reason_l1 = REASON_NONE;
     end
   end
 

@@ -52,35 +52,107 @@ module fxd_group_contexts
   logic [5:0] tail;
   logic [5:0] issue;
   logic [5:0] done;
+  logic [5:0] done_next;
+  logic       complete;
 
-  // Rank the beat's closes
-  logic [SOURCES-1:0][2:0] rank;
-  logic [2:0]              closed;
+  assign done_next = done + 6'(complete);
+
+  // Register the beat's closes, one gate per source. The queue takes them in the next cycle, so that the ranking
+  // and steering below start from flops rather than from the end of the stack loop.
+  logic [SOURCES-1:0]       close_valid_e1;
+  logic [SOURCES-1:0][5:0]  close_group_e1;
+  logic [SOURCES-1:0][5:0]  close_parent_e1;
+  logic [SOURCES-1:0][7:0]  close_count_e1;
+  logic [SOURCES-1:0][47:0] close_mask_e1;
+  logic [2:0]               closed_g2;
+  logic [2:0]               closed_e1;
 
   always_comb begin
-    closed = '0;
+    closed_g2 = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      rank[s] = closed;
-      closed = closed + 3'(close_valid[s]);
+      closed_g2 = closed_g2 + 3'(close_valid[s]);
     end
   end
 
-  // Track the message in G2
+  for (genvar s = 0; s < SOURCES; s++) begin : g_close
+    logic        clk_close;
+    logic [5:0]  group;
+    logic [5:0]  parent;
+    logic [7:0]  count;
+    logic [47:0] mask;
+
+    fxd_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (close_valid[s]),
+      .test_enable (scan_en),
+      .gated_clk   (clk_close)
+    );
+
+    always_ff @(posedge clk_close) begin
+      group <= close_group[s];
+      parent <= close_parent[s];
+      count <= close_count[s];
+      mask <= close_mask[s];
+    end
+
+    assign close_group_e1[s] = group;
+    assign close_parent_e1[s] = parent;
+    assign close_count_e1[s] = count;
+    assign close_mask_e1[s] = mask;
+  end
+
+  // Track the message in G2. Its contexts from earlier beats are the newest in the queue or still in the register
+  // above, and the first of them lands where the queue's tail will be after that register is written.
   logic       message_open;
   logic       has_context;
   logic [5:0] first_context;
+  logic [5:0] tail_next;
 
   assign message_open = has_context && !beat_first;
+  assign tail_next = tail + 6'(closed_e1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       has_context <= 1'b0;
       first_context <= '0;
     end else if (beat_valid) begin
-      has_context <= message_open || closed != '0;
+      has_context <= message_open || closed_g2 != '0;
       if (!message_open) begin
-        first_context <= tail;
+        first_context <= tail_next;
       end
+    end
+  end
+
+  // Beat information for the queue write
+  logic       first_e1;
+  logic       last_e1;
+  logic [5:0] slot_e1;
+  logic       has_slot_e1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_valid_e1 <= '0;
+      first_e1 <= 1'b0;
+      last_e1 <= 1'b0;
+      slot_e1 <= '0;
+      has_slot_e1 <= 1'b0;
+    end else begin
+      close_valid_e1 <= close_valid;
+      first_e1 <= !message_open;
+      last_e1 <= beat_valid && beat_last;
+      slot_e1 <= beat_slot;
+      has_slot_e1 <= beat_has_slot;
+    end
+  end
+
+  // Rank the registered closes
+  logic [SOURCES-1:0][2:0] rank;
+
+  always_comb begin
+    closed_e1 = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      rank[s] = closed_e1;
+      closed_e1 = closed_e1 + 3'(close_valid_e1[s]);
     end
   end
 
@@ -93,28 +165,26 @@ module fxd_group_contexts
     for (int b = 0; b < BANKS; b++) begin
       bank_context[b] = '0;
       for (int s = 0; s < SOURCES; s++) begin
-        if (close_valid[s] && tail[2:0] + rank[s] == 3'(b)) begin
-          bank_context[b].group = close_group[s];
-          bank_context[b].parent = close_parent[s];
-          bank_context[b].count = close_count[s];
-          bank_context[b].mask = close_mask[s];
+        if (close_valid_e1[s] && tail[2:0] + rank[s] == 3'(b)) begin
+          bank_context[b].group = close_group_e1[s];
+          bank_context[b].parent = close_parent_e1[s];
+          bank_context[b].count = close_count_e1[s];
+          bank_context[b].mask = close_mask_e1[s];
         end
       end
-      bank_context[b].slot = beat_slot;
-      bank_context[b].has_slot = beat_has_slot;
-      bank_context[b].first = 3'(b) == tail[2:0] && !message_open;
-      bank_end[b] = beat_last && 3'(b) == tail[2:0] + closed - 3'd1;
+      bank_context[b].slot = slot_e1;
+      bank_context[b].has_slot = has_slot_e1;
+      bank_context[b].first = 3'(b) == tail[2:0] && first_e1;
+      bank_end[b] = last_e1 && 3'(b) == tail[2:0] + closed_e1 - 3'd1;
     end
   end
 
-  // Mark the last context of a message at its end. When that check has already completed, the entry is free and
-  // the mark is overwritten when the entry is taken again.
-  logic [5:0] done_next;
-  logic       complete;
-  logic       mark;
+  // Mark the last context of a message whose last beat closes no level: the newest entry, or the one written
+  // from the register in this cycle. When that check has already completed, the entry is free and the mark is
+  // overwritten when the entry is taken again.
+  logic mark;
 
-  assign done_next = done + 6'(complete);
-  assign mark = beat_valid && beat_last && closed == '0 && message_open;
+  assign mark = beat_valid && beat_last && closed_g2 == '0 && message_open;
 
   // Context queue
   logic [CONTEXTS-1:0]     tail_select;
@@ -139,17 +209,22 @@ module fxd_group_contexts
     always_comb begin
       write = 1'b0;
       for (int r = 0; r < SOURCES; r++) begin
-        write = write || (tail_select[(e - r + CONTEXTS) % CONTEXTS] && closed > 3'(r));
+        write = write || (tail_select[(e - r + CONTEXTS) % CONTEXTS] && closed_e1 > 3'(r));
       end
     end
 
-    assign mark_write = mark && tail_select[(e + 1) % CONTEXTS];
+    always_comb begin
+      mark_write = 1'b0;
+      for (int r = 0; r < SOURCES + 1; r++) begin
+        mark_write = mark_write || (mark && closed_e1 == 3'(r) && tail_select[(e + 1 - r + CONTEXTS) % CONTEXTS]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         context_end[e] <= 1'b0;
       end else if (write) begin
-        context_end[e] <= bank_end[BANK];
+        context_end[e] <= bank_end[BANK] || mark_write;
       end else if (mark_write) begin
         context_end[e] <= 1'b1;
       end
@@ -170,22 +245,35 @@ module fxd_group_contexts
   end
 
   // Read the descriptor of the oldest queued context. The entry is also selected by a one-hot copy of the read
-  // pointer, because a binary pointer would drive every bit of all 32 entries.
+  // pointer, because a binary pointer would drive every bit of all 32 entries. With the queue empty, the first
+  // close in the register above is read while it is written, which saves the queue's cycle.
   logic                issue_ready;
+  logic                queue_empty;
+  logic [5:0]          bypass_group;
+  logic [5:0]          head_group;
   logic [CONTEXTS-1:0] issue_select;
   logic [CONTEXTS-1:0] select_r1;
   logic                read_r1;
   logic                check_r2;
 
-  assign issue_ready = issue != tail;
+  assign queue_empty = issue == tail;
+  assign issue_ready = !queue_empty || close_valid_e1 != '0;
   assign desc_read = issue_ready;
 
   always_comb begin
-    desc_addr = '0;
+    bypass_group = '0;
+    for (int s = SOURCES - 1; s >= 0; s--) begin
+      if (close_valid_e1[s]) begin
+        bypass_group = close_group_e1[s];
+      end
+    end
+    head_group = '0;
     for (int e = 0; e < CONTEXTS; e++) begin
-      desc_addr = desc_addr | (issue_select[e] ? contexts[e].group : '0);
+      head_group = head_group | (issue_select[e] ? contexts[e].group : '0);
     end
   end
+
+  assign desc_addr = queue_empty ? bypass_group : head_group;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -250,7 +338,7 @@ module fxd_group_contexts
       done <= '0;
       failed_message <= 1'b0;
     end else begin
-      tail <= tail + 6'(closed);
+      tail <= tail_next;
       issue <= issue + 6'(issue_ready);
       done <= done_next;
       if (complete) begin
@@ -276,13 +364,11 @@ module fxd_group_contexts
 
   // Report the message's checks at its last beat, which closes all its levels. Checks complete in queue order and
   // the message's own are the newest, so one is still pending exactly when the queue is not empty.
-  logic       current_open;
-  logic [5:0] completed_offset;
-  logic       belongs;
+  logic current_open;
+  logic belongs;
 
   assign current_open = has_context && !(beat_valid && beat_first);
-  assign completed_offset = done - first_context;
-  assign belongs = current_open && !completed_offset[5];
+  assign belongs = current_open && 6'(done - first_context) < 6'd32;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -290,7 +376,7 @@ module fxd_group_contexts
       check_pending <= 1'b0;
     end else begin
       check_failed <= (check_failed && !(beat_valid && beat_first)) || (complete && check_fails && belongs);
-      check_pending <= closed != '0 || (message_open && tail != done_next);
+      check_pending <= closed_g2 != '0 || (message_open && tail_next != done_next);
     end
   end
 
@@ -312,6 +398,6 @@ module fxd_group_contexts
     end
   end
 
-  assign idle = tail == done && descriptor_return == '0;
+  assign idle = tail == done && close_valid_e1 == '0 && descriptor_return == '0;
 
 endmodule

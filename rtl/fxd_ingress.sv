@@ -317,7 +317,6 @@ module fxd_ingress
   logic [4:0]      rejects_next;
   logic            reject_credit_next;
   logic [5:0]      descriptors_returned;
-  logic [4:0]      charge;
   logic [5:0]      descriptors_next;
   logic [3:0]      descriptor_enough_next;
 
@@ -336,30 +335,39 @@ module fxd_ingress
   assign reject_credit_next = take_start ? rejects_returned > 5'd1 : rejects_returned != 5'd0;
   assign descriptors_returned = free_descriptors_q + 6'(lane_returns);
 
-  // Charge n credits when bit n is set; a beat that is not taken is charged nothing
+  // Work out the credits left if the head beat is taken, and let take choose at the end
   logic [4:0] needed_above;
+  logic [4:0] needed_exactly;
+  logic [8:1] returned_at_least;
+  logic [5:0] descriptors_taken;
+  logic [3:0] enough_taken;
 
   assign needed_above = {1'b0, head_needed};
 
   always_comb begin
-    charge[0] = !take || !head_needed[0];
+    needed_exactly[0] = !head_needed[0];
     for (int n = 1; n <= 4; n++) begin
-      charge[n] = take && needed_above[n-1] && !needed_above[n];
+      needed_exactly[n] = needed_above[n-1] && !needed_above[n];
     end
   end
 
+  // Compare with every threshold at once, so that no subtraction lies between the counter and its flags
   always_comb begin
-    descriptors_next = 6'd0;
-    descriptor_enough_next = 4'd0;
+    for (int k = 1; k <= 8; k++) begin
+      returned_at_least[k] = descriptors_returned >= 6'(k);
+    end
+    descriptors_taken = 6'd0;
+    enough_taken = 4'd0;
     for (int n = 0; n <= 4; n++) begin
-      logic [5:0] left;
-      left = descriptors_returned - 6'(n);
-      descriptors_next = descriptors_next | ({6{charge[n]}} & left);
+      descriptors_taken = descriptors_taken | ({6{needed_exactly[n]}} & (descriptors_returned - 6'(n)));
       for (int m = 1; m <= 4; m++) begin
-        descriptor_enough_next[m-1] = descriptor_enough_next[m-1] | (charge[n] && left >= 6'(m));
+        enough_taken[m-1] = enough_taken[m-1] | (needed_exactly[n] && returned_at_least[m+n]);
       end
     end
   end
+
+  assign descriptors_next = take ? descriptors_taken : descriptors_returned;
+  assign descriptor_enough_next = take ? enough_taken : returned_at_least[4:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -185,13 +185,15 @@ module fxd_tokenizer_align
     known = !message_start && type_known_q;
     kind = type_q;
     for (int k = 0; k < LANES; k++) begin
+      logic [127:0] bytes;
+      bytes = lane_value[k];
       type_field[k] = present[k] && tag_ok_t1[source[k]] && lane_tag[k] == 20'h00035;
-      type_decoded[k] = value_length_t1[source[k]] == 5'd1 && !lane_value[k][7];
+      type_decoded[k] = value_length_t1[source[k]] == 5'd1 && !bytes[7];
       lane_msg_type[k] = known ? kind : 7'd0;
       if (!seen && type_field[k]) begin
         seen = 1'b1;
         known = type_decoded[k];
-        kind = lane_value[k][6:0];
+        kind = bytes[6:0];
       end
     end
     type_seen_after = seen;
@@ -235,13 +237,20 @@ module fxd_tokenizer_align
   end
 
   // Register stage T2
-  logic      control_clk;
-  reason_e   reason;
+  logic       control_clk;
+  logic [5:0] reason;
 
-  assign reason = truncated_t1 ? REASON_TRUNCATED
-                : short_t1 ? REASON_SHORT
-                : syntax_run ? REASON_SYNTAX
-                : REASON_NONE;
+  always_comb begin
+    if (truncated_t1) begin
+      reason = REASON_TRUNCATED;
+    end else if (short_t1) begin
+      reason = REASON_SHORT;
+    end else if (syntax_run) begin
+      reason = REASON_SYNTAX;
+    end else begin
+      reason = REASON_NONE;
+    end
+  end
 
   fxd_clock_gate u_control_gate (
     .clk         (clk),

@@ -64,7 +64,7 @@ module fxd_tokenizer_scan
     logic [3:0] position;
     position = 4'd0;
     for (int i = 0; i < 16; i++) begin
-      position = position | (hot[i] ? 4'(i) : 4'd0);
+      position = position | ({4{hot[i]}} & 4'(i));
     end
     return position;
   endfunction
@@ -136,27 +136,30 @@ module fxd_tokenizer_scan
 
   // Count SOH bytes up to each byte in thermometer planes that saturate at four. Bit i of plane p is set
   // when bytes 0 to i hold at least p SOH bytes.
-  logic [15:0] soh_plane [5][5];
-  logic [15:0] soh_shifted [4][5];
-  logic [15:0] soh_before [5];
+  logic [4:0][15:0] soh_plane [5];
+  logic [15:0]      soh_before [5];
+
+  // Add two SOH counts given as planes, saturating at four
+  function automatic logic [4:0][15:0] add_planes(input logic [4:0][15:0] a, input logic [4:0][15:0] b);
+    logic [4:0][15:0] sum;
+    for (int m = 0; m <= 4; m++) begin
+      sum[m] = 16'd0;
+      for (int i = 0; i <= m; i++) begin
+        sum[m] = sum[m] | (a[i] & b[m-i]);
+      end
+    end
+    return sum;
+  endfunction
 
   always_comb begin
-    soh_plane[0][0] = 16'hffff;
-    soh_plane[0][1] = is_soh;
-    for (int p = 2; p <= 4; p++) begin
-      soh_plane[0][p] = 16'd0;
-    end
+    soh_plane[0] = {16'd0, 16'd0, 16'd0, is_soh, 16'hffff};
     for (int level = 0; level < 4; level++) begin
-      soh_shifted[level][0] = 16'hffff;
+      logic [4:0][15:0] shifted;
+      shifted[0] = 16'hffff;
       for (int p = 1; p <= 4; p++) begin
-        soh_shifted[level][p] = soh_plane[level][p] << (1 << level);
+        shifted[p] = soh_plane[level][p] << (1 << level);
       end
-      for (int m = 0; m <= 4; m++) begin
-        soh_plane[level+1][m] = 16'd0;
-        for (int i = 0; i <= m; i++) begin
-          soh_plane[level+1][m] = soh_plane[level+1][m] | (soh_plane[level][i] & soh_shifted[level][m-i]);
-        end
-      end
+      soh_plane[level+1] = add_planes(soh_plane[level], shifted);
     end
     soh_before[0] = 16'hffff;
     for (int p = 1; p <= 4; p++) begin
@@ -269,10 +272,12 @@ module fxd_tokenizer_scan
       tag_ok[k] = has_separator[k] && count != 5'd0 && count <= 5'd5 && !field_bad[k];
     end
     for (int k = 0; k < 4; k++) begin
+      logic [4:0] ending;
+      ending = tag_end[k];
       syntax_error[k] = !tag_ok[k] || value_length[k] == 5'd0;
       keep[k] = at_most_sixteen(value_length[k]);
-      tag_rotate[k] = tag_end[k][3:0] - 4'd5;
-      tag_count[k] = at_most_five(tag_end[k] - tag_start[k]);
+      tag_rotate[k] = ending[3:0] - 4'd5;
+      tag_count[k] = at_most_five(ending - tag_start[k]);
     end
   end
 
@@ -317,7 +322,7 @@ module fxd_tokenizer_scan
 
   assign base = beat_first ? 17'd0 : offset_q;
   assign offset_sum = 18'(base) + 18'(beat_bytes);
-  assign offset_next = offset_sum[17] ? 17'h1ffff : offset_sum[16:0];
+  assign offset_next = offset_sum[16:0] | {17{offset_sum[17]}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -335,7 +340,7 @@ module fxd_tokenizer_scan
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      pair_sum[p] = (in_beat[2*p] ? beat_data[16*p +: 8] : 8'd0) + (in_beat[2*p+1] ? beat_data[16*p+8 +: 8] : 8'd0);
+      pair_sum[p] = (beat_data[16*p +: 8] & {8{in_beat[2*p]}}) + (beat_data[16*p+8 +: 8] & {8{in_beat[2*p+1]}});
     end
     for (int q = 0; q < 4; q++) begin
       quad_sum[q] = pair_sum[2*q] + pair_sum[2*q+1];
