@@ -179,12 +179,18 @@ module fxd_group_contexts
     end
   end
 
-  // Mark the last context of a message whose last beat closes no level: the newest entry, or the one written
-  // from the register in this cycle. When that check has already completed, the entry is free and the mark is
-  // overwritten when the entry is taken again.
-  logic mark;
+  // Mark the last context of a message whose last beat closes no level. In E1 that is the entry before the tail,
+  // and a check completing in E1 sees the mark directly. When that check has already completed, the entry is
+  // free and the mark is overwritten when the entry is taken again.
+  logic mark_e1;
 
-  assign mark = beat_valid && beat_last && closed_g2 == '0 && message_open;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_e1 <= 1'b0;
+    end else begin
+      mark_e1 <= beat_valid && beat_last && closed_g2 == '0 && message_open;
+    end
+  end
 
   // Context queue
   logic [CONTEXTS-1:0]     tail_select;
@@ -213,18 +219,13 @@ module fxd_group_contexts
       end
     end
 
-    always_comb begin
-      mark_write = 1'b0;
-      for (int r = 0; r < SOURCES + 1; r++) begin
-        mark_write = mark_write || (mark && closed_e1 == 3'(r) && tail_select[(e + 1 - r + CONTEXTS) % CONTEXTS]);
-      end
-    end
+    assign mark_write = mark_e1 && tail_select[(e + 1) % CONTEXTS];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         context_end[e] <= 1'b0;
       end else if (write) begin
-        context_end[e] <= bank_end[BANK] || mark_write;
+        context_end[e] <= bank_end[BANK];
       end else if (mark_write) begin
         context_end[e] <= 1'b1;
       end
@@ -354,7 +355,7 @@ module fxd_group_contexts
       resolve_slot <= '0;
       resolve_failed <= 1'b0;
     end else begin
-      resolve_valid <= complete && context_end[done[4:0]] && checked.has_slot;
+      resolve_valid <= complete && (context_end[done[4:0]] || (mark_e1 && done + 6'd1 == tail)) && checked.has_slot;
       if (complete) begin
         resolve_slot <= checked.slot;
         resolve_failed <= failed_run;

@@ -103,6 +103,7 @@ module fxd_tb;
   int unsigned random_state = 32'h1234_5678;
   int errors = 0;
   longint unsigned cycle = 0;
+  realtime core_edge_ns = 0;
 
   // Beats waiting for the ingress, and the one offered
   typedef struct {
@@ -1059,6 +1060,17 @@ module fxd_tb;
       return q;
     endfunction
 
+    // Frame head, a filler field 58 and tail as a new order, the tail's last byte at byte last of its beat
+    static function bytes_t framed_to(bytes_t head, bytes_t tail, int last);
+      for (int pad = 1; pad <= 40; pad++) begin
+        bytes_t q = frame(type_of("D"), {head, field(58, letters(pad)), tail});
+        if ((q.size() - 8) % 16 == last)
+          return q;
+      end
+      fail("bench: no filler length puts the tail in place");
+      return frame(type_of("D"), {head, tail});
+    endfunction
+
     static function bytes_t d_text(string body);
       return frame_text("D", body);
     endfunction
@@ -1219,6 +1231,16 @@ module fxd_tb;
       m.delete();
       m.push_back(8'hc4);
       send(build("", "", m, text(base), ""), MSG_TYPE);
+
+      note("MsgType values of 2 to 16 bytes in the first two lanes");
+      for (int width = 2; width <= 5; width++)
+        for (int length = 2; length <= 16; length++) begin
+          bytes_t kind = {type_of("D"), letters(length - 1)};
+          bytes_t counted = decimal(4 + length + text(base).size());
+          while (counted.size() < width)
+            counted.push_front("0");
+          send(build("", show(counted), kind, text(base), ""), MSG_TYPE);
+        end
 
       note("UNKNOWN_TAG");
       send_text({base, "9999=1|"}, UNKNOWN_TAG);
@@ -1503,6 +1525,19 @@ module fxd_tb;
         send(frame(type_of("D"), q), 0);
       end
 
+      note("duplicate top-level fields within one beat, every pair of lanes");
+      for (int first = 0; first < 4; first++)
+        for (int second = first + 1; second < 4; second++) begin
+          string others[4] = '{"2=b|", "3=c|", "4=d|", "5=e|"};
+          bytes_t chunk;
+          for (int lane = 0; lane < 4; lane++)
+            chunk = {chunk, text(lane == first ? "1=a|" : lane == second ? "1=z|" : others[lane])};
+          send(framed_to(required, chunk, 15), DUPLICATE);
+          chunk = {text("2=b|3=c|"), text(first == 0 ? "59=1|59=2|" : "9909=a|9909=b|")};
+          send(framed_to(required, chunk, 15 - second), DUPLICATE);
+        end
+      send(framed_to(required, text("1=a|2=b|3=c|4=d|"), 15), 0);
+
       note("record placement and overwrites");
       send(frame(type_of("D"), {required, text("9900=ABCDEFGHIJKLMNOP|9907=abcdefghijklmnop|9901=-1.5|")}), 0);
       send(frame(type_of("D"), {required, text("9903=HEADER|9908=H|9902=Y|9909=IDX47|")}), 0);
@@ -1575,9 +1610,36 @@ module fxd_tb;
       return frame(type_of("D"), q);
     endfunction
 
+    // A group with members of index 32 to 47, and two nested below it, put in free ways
+    static function void high_index_keys();
+      bit [63:0] keys[$];
+      keys.push_back(make_entry("D", 12, NUMBER, 0, 0, 0, 14));
+      keys.push_back(make_entry("D", 13, CHAR, 0, 0, 14, 0, 1, 0));
+      keys.push_back(make_entry("D", 14, SKIP, 0, 0, 14));
+      for (int i = 0; i < 16; i++)
+        keys.push_back(make_entry("D", 61 + i, CHAR, 0, 0, 14, 0, 0, 32 + i));
+      keys.push_back(make_entry("D", 17, NUMBER, 0, 0, 14, 15, 0, 1));
+      keys.push_back(make_entry("D", 18, CHAR, 0, 0, 15, 0, 1, 0));
+      keys.push_back(make_entry("D", 19, SKIP, 0, 0, 15));
+      keys.push_back(make_entry("D", 20, CHAR, 0, 0, 15, 0, 0, 32));
+      keys.push_back(make_entry("D", 22, CHAR, 0, 0, 15, 0, 0, 47));
+      keys.push_back(make_entry("D", 23, NUMBER, 0, 0, 15, 16, 0, 1));
+      keys.push_back(make_entry("D", 24, CHAR, 0, 0, 16, 0, 1, 0));
+      keys.push_back(make_entry("D", 25, SKIP, 0, 0, 16));
+      keys.push_back(make_entry("D", 26, CHAR, 0, 0, 16, 0, 0, 32));
+      keys.push_back(make_entry("D", 27, CHAR, 0, 0, 16, 0, 0, 47));
+      foreach (keys[k])
+        if (!insert_key(keys[k]))
+          fail($sformatf("bench: no free way for tag %0d", int'(keys[k][55:39])));
+      set_descriptor(14, make_descriptor(0, 9, 48'h1));
+      set_descriptor(15, make_descriptor(14, 9, 48'h1_0000_0001));
+      set_descriptor(16, make_descriptor(15, 9, 48'h8000_0000_0001));
+    endfunction
+
     static task test_groups();
       longint stalls;
       group_tables();
+      high_index_keys();
       load_tables();
       start_traffic();
 
@@ -1632,6 +1694,51 @@ module fxd_tb;
       note($sformatf("the deferred checks held the ingress for %0d cycles", stalled_cycles - stalls));
       if (stalled_cycles == stalls)
         fail("count tags beyond the descriptor credits never held the ingress");
+
+      note("member indices of 32 and more repeated in one instance, at every lane and depth");
+      for (int last = 0; last < 16; last++) begin
+        string opening[3] = '{"12=1|13=a|", "12=1|13=a|17=1|18=a|", "12=1|13=a|17=1|18=a|23=1|24=a|"};
+        int pad_tag[3] = '{14, 19, 25};
+        int member_tag[3] = '{61, 20, 26};
+        int last_tag[3] = '{76, 22, 27};
+        for (int i = 0; i < 16; i++) begin
+          bytes_t tail = {text("12=1|13=a|"), field(61 + i, text("b")), field(14, letters(20))};
+          tail = {tail, text("14=c|14=d|"), field(61 + i, text("e"))};
+          send(framed_to(required_d, tail, last), GROUP);
+        end
+        for (int depth = 0; depth < 3; depth++)
+          for (int top = 0; top < 2; top++) begin
+            int tag = top ? last_tag[depth] : member_tag[depth];
+            bytes_t tail = {text(opening[depth]), field(tag, text("b")), field(pad_tag[depth], letters(20))};
+            tail = {tail, field(pad_tag[depth], text("c")), field(pad_tag[depth], text("d")), field(tag, text("e"))};
+            send(framed_to(required_d, tail, last), GROUP);
+          end
+      end
+      begin
+        bytes_t tail = text("12=2|13=a|");
+        for (int i = 0; i < 16; i++)
+          tail = {tail, field(61 + i, text("b"))};
+        tail = {tail, text("13=b|")};
+        for (int i = 15; i >= 0; i--)
+          tail = {tail, field(61 + i, text("c"))};
+        send(frame(type_of("D"), {required_d, tail}), 0);
+      end
+      send_group_body("12=1|13=a|17=1|18=a|20=b|22=c|23=1|24=a|26=b|27=c|", 0);
+      send_group_body("12=1|13=a|17=1|18=a|22=c|", GROUP_CHECK);
+      send_group_body("12=1|13=a|17=1|18=a|20=b|23=2|24=a|27=c|24=b|26=d|", GROUP_CHECK);
+      drain();
+
+      note("deferred GROUP_CHECK rejects with every session bit both ways in every pending entry");
+      begin
+        int sessions[32];
+        for (int i = 0; i < 64; i++) begin
+          if (i < 32)
+            sessions[i] = below(1024);
+          send(frame(type_of("D"), {required_d, text("453=2|448=A|447=B|448=C|452=1|")}), GROUP_CHECK,
+               i < 32 ? sessions[i] : 1023 - sessions[i - 32]);
+        end
+      end
+      drain();
     endtask
 
     // Back-pressure
@@ -1735,9 +1842,90 @@ module fxd_tb;
       note($sformatf("read back the tables, %0d of %0d dictionary rows", rows / row_step, rows));
     endtask
 
+    // Stop the offload engine after the beat holding chunk, quiesce, and read the free descriptor credits
+    static task hold_after(bytes_t chunk, int start, int intent, int free_credits, string what);
+      bytes_t tail = {chunk, field(1, letters(70))};
+      bytes_t q = framed_to(required_d, tail, (start + tail.size() - 1) % 16);
+      int hold_at = ((q.size() - 7 - tail.size()) / 16 + 1) * 16;
+      send(q, intent);
+      while (!(in_message && current_bytes.size() >= hold_at))
+        @(posedge clk_core);
+      tx_hold = 1;
+      set_quiesce(1);
+      wait_quiesced();
+      tx_hold = 0;
+      csr_expect(ADDR_CREDITS, 32'(free_credits) << 16, what, 32'h003f_0000);
+      set_quiesce(0);
+      drain();
+    endtask
+
+    // Start a register access at the same phase of the core clock every time, so that the core samples it a
+    // fixed number of core cycles after csr_req rises
+    static task align_to_core();
+      realtime phase;
+      do begin
+        @(posedge clk_csr);
+        phase = $realtime - core_edge_ns;
+      end while (phase < 0.15 * core_period_ns || phase > 0.45 * core_period_ns);
+    endtask
+
+    // Hold a three-beat message at P1 behind a full reject queue, quiesce, and free the queue a chosen number
+    // of cycles into a read of STATUS. Neither kind of message queues a deferred check, because the count tag
+    // that ends the second follows a group error and opens no level. QUIESCED counts only beats up to E1 and
+    // deferred checks, so it must rise once, and at the same cycle for both.
+    static task quiesced_sweep(int earliest, int latest);
+      string bodies[2] = '{"448=AAAAAAA|448=B|", "448=AAAAAAA|453=0|"};
+      bit quiesced[2][int];
+      for (int delay = earliest; delay <= latest; delay++)
+        for (int kind = 0; kind < 2; kind++) begin
+          logic [31:0] status;
+          rej_ready_percent = 0;
+          for (int i = 0; i < 16; i++)
+            send(text("8=FIX"), SHORT);
+          send(frame_text("q", bodies[kind]), GROUP);
+          while (tx_queue.size() > 0 || rx_valid)
+            @(posedge clk_core);
+          wait_cycles(20);
+          set_quiesce(1);
+          align_to_core();
+          fork
+            csr_read(ADDR_STATUS, status);
+            begin
+              @(posedge csr_req);
+              repeat (delay) @(posedge clk_core);
+              rej_ready_percent = 100;
+            end
+          join
+          quiesced[kind][delay] = status[0];
+          drain();
+          set_quiesce(0);
+        end
+      for (int kind = 0; kind < 2; kind++) begin
+        string pattern = "";
+        int first_low = -1;
+        foreach (quiesced[kind][delay]) begin
+          pattern = {pattern, quiesced[kind][delay] ? "1" : "0"};
+          if (!quiesced[kind][delay] && first_low < 0)
+            first_low = delay;
+          else if (quiesced[kind][delay] && first_low >= 0)
+            fail($sformatf("STATUS.QUIESCED (%s) read 1 with the queue freed %0d cycles into the read, 0 at %0d",
+                           bodies[kind], delay, first_low));
+          if (kind == 1 && quiesced[1][delay] != quiesced[0][delay])
+            fail($sformatf("STATUS.QUIESCED with the queue freed %0d cycles into the read: %0d for %s, %0d for %s",
+                           delay, quiesced[0][delay], bodies[0], quiesced[1][delay], bodies[1]));
+        end
+        note($sformatf("STATUS.QUIESCED (%s) with the queue freed %0d to %0d cycles into the read: %s", bodies[kind],
+                       earliest, latest, pattern));
+        if (first_low < 0 || quiesced[kind][earliest] == 0)
+          fail("the sweep does not span the rise of STATUS.QUIESCED");
+      end
+    endtask
+
     static task test_quiesce();
       bit [63:0] keys[$];
       int types[$] = '{"D", "F"};
+      int framing_tags[4] = '{8, 9, 10, 35};
+      int party_tags[3] = '{453, 448, 452};
       int row;
       logic [31:0] data;
       longint beats_before;
@@ -1759,7 +1947,12 @@ module fxd_tb;
         order_keys(types[i], 1, keys);
       foreach (keys[k])
         keys[k][6:0] = 7'(random32());
+      foreach (framing_tags[i])
+        keys.push_back(make_entry("D", framing_tags[i], NUMBER, 0, 0, 0, 1));
+      foreach (party_tags[i])
+        keys.push_back(order_entry("q", party_tags[i]));
       order_tables(types);
+      set_message_type("q", make_message_type(4, '0));
       set_message_type("Z", {1'b0, 7'h55, 56'(random32())});
       for (int g = 1; g <= 6; g++) begin
         bit [63:0] low = descriptors[g][63:0];
@@ -1863,6 +2056,21 @@ module fxd_tb;
       rec_ready_percent = 100;
       send_text("34=1|49=S|56=T|52=X|11=ORD1|41=O|55=IBM|54=1|60=T|59=3|", added ? 0 : UNKNOWN_TAG, "F");
       drain();
+
+      note("misplaced framing tags in every lane hold no descriptor credit, though the dictionary has their keys");
+      foreach (framing_tags[i])
+        for (int lane = 0; lane < 4; lane++) begin
+          bytes_t chunk;
+          for (int k = 1; k < lane; k++)
+            chunk = {chunk, text("1=a|")};
+          chunk = {chunk, field(framing_tags[i], text("0"))};
+          hold_after(chunk, lane > 0, HEADER, 32,
+                     $sformatf("CREDITS with tag %0d in lane %0d", framing_tags[i], lane));
+        end
+      hold_after(text("453=0|"), 1, 0, 31, "CREDITS with a count tag's level open");
+
+      note("STATUS.QUIESCED read at every cycle of a held message's way through the pipeline");
+      quiesced_sweep(8, 26);
 
       note("table accesses and seed writes during traffic");
       gap_percent = 10;
@@ -2408,8 +2616,10 @@ module fxd_tb;
     endtask
   endclass
 
-  always @(posedge clk_core)
+  always @(posedge clk_core) begin
     cycle <= cycle + 1;
+    core_edge_ns = $realtime;
+  end
 
   always @(posedge clk_core) begin
     if (!rst_core_n) begin
