@@ -1,0 +1,86 @@
+# Funen-FXD build
+
+NUM_CORES = 4
+FLOW_VARIANT = base
+FLOW_WORK = $(CURDIR)/build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/fxd/$(FLOW_VARIANT)
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+.PHONY: synth floorplan place flow-ci clean-flow check-placement check-placement-selftest check-floorplan \
+	check-floorplan-selftest signoff-early
+
+# Flow stages
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+# Flow through global placement with its checks, as run in CI
+flow-ci: clean-flow
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory check-placement check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/*/asap7/fxd/$(FLOW_VARIANT)
+
+# Placement checks
+check-placement:
+	for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placement.tcl RUN_LOG_NAME_STEM=3_3_check_$$mode \
+			ODB_FILE=$(PLACED_ODB) FXD_CHECK_SDC=$(CURDIR)/constraints/fxd_$$mode.sdc || exit 1; \
+	done
+
+check-placement-selftest:
+	@echo "check_placement must fail on constraints that name a missing port"
+	@mkdir -p build
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placement.tcl RUN_LOG_NAME_STEM=3_3_check_selftest \
+		ODB_FILE=$(PLACED_ODB) FXD_CHECK_SDC=$(CURDIR)/tests/cases/unmatched_port.sdc \
+		> build/check_placement_selftest.log 2>&1; then \
+		cat build/check_placement_selftest.log; echo "check_placement passed a missing port"; exit 1; fi
+	@grep "FAIL: unmatched_port.sdc: .*rx_sessions" build/check_placement_selftest.log
+	@echo "check_placement failed on the missing port, as it must"
+
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan --odb $(PLACED_ODB)
+
+check-floorplan-selftest:
+	@echo "check_floorplan must fail when the flow settings route signals up to M9"
+	@mkdir -p build
+	@if openroad -python -exit scripts/check_floorplan --odb $(PLACED_ODB) --setting MAX_ROUTING_LAYER=M9 \
+		> build/check_floorplan_selftest.log 2>&1; then \
+		cat build/check_floorplan_selftest.log; echo "check_floorplan passed a wrong setting"; exit 1; fi
+	@grep "FAIL routing layers" build/check_floorplan_selftest.log
+	@! grep "FAIL database" build/check_floorplan_selftest.log
+	@echo "check_floorplan failed on the wrong setting, as it must"
+
+signoff-early:
+	signoff run signoff/fxd.toml --early $(PLACED_ODB) --out build/signoff-early
+
+# Sign-off of the sources and bench, with coverage and mutants
+SIGNOFF_FUNCTION_OUT = build/signoff-function
+
+signoff-function:
+	signoff run signoff/fxd.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)
+
+# Checks of the project's own checks, each on a bad input
+selftests: check-placement-selftest check-floorplan-selftest
+
+# The test command: function sign-off beside the flow through global placement, then the early sign-off
+ci:
+	@echo "ci: function sign-off and flow through global placement, side by side"
+	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-function ci-flow
+	@echo "ci: all checks passed"
+
+ci-flow:
+	$(MAKE) --no-print-directory -j1 flow-ci
+	$(MAKE) --no-print-directory -j1 selftests
+	$(MAKE) --no-print-directory -j1 signoff-early
+
+.PHONY: signoff-function selftests ci ci-flow
