@@ -78,6 +78,9 @@ set core_scan_outputs [get_ports -filter "full_name != scan_out\[0\]" scan_out*]
 set_output_delay {*}$core_outside -max 765 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
+# Scan enable is 0 in functional operation, so the scan inputs of the flops carry no functional path.
+set_case_analysis 0 [get_ports scan_en]
+
 # Register-port crossing
 # Request and acknowledge pass two-flop synchronizers, and address, write data and read data are held stable
 # for the whole handshake. Bound every path between the clocks to one core period, without clock latency, so

@@ -11,5 +11,5 @@ is the worst hold slack, and area is the standard-cell area with macros.
    run   date        stage reached      WNS (ps)    TNS (ns)    hold     overflow    DRC    area (um2)
    ====  ==========  =================  ==========  ==========  =======  ==========  =====  ===============================
    r01   2026-12-22  synthesis          not timed   not timed   n/a      n/a         n/a    19,325 (10,666 without macros)
-   r02   2026-12-22  global placement   -183.6      -62.5       n/a      n/a         n/a    19,531 at the floorplan
+   r02   2026-12-22  global placement   +89.8       0           n/a      n/a         n/a    19,531 at the floorplan
    ====  ==========  =================  ==========  ==========  =======  ==========  =====  ===============================
