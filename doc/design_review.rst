@@ -32,7 +32,7 @@ First review
    DR-06  high      ECO: two flags beside the dictionaries are    The flags travel with their message's beats.   ECO bench
                     overwritten by the next message.              The ECO's notes give its flop count.
    DR-07  high      Descriptor waits held the assembly            Every record is written into the slot          ``groups``,
-                    registers, and a third message merged into    reserved at its start at a fixed time. The     ``review``
+                    registers, and a third message merged into    reserved at its start at a fixed time. The     ``corners``
                     another record.                               slot is then accepted, rejected or pending.
    DR-08  high      A core reset tore a record at egress, and     P1 discards beats until one with               ``core_reset``
                     the message tail after it arrived without     ``rx_start``. The risk gate's receiver shares
@@ -60,22 +60,22 @@ Second review
    =====  ========  ============================================  =============================================  ==================
    ID     severity  failing case                                  fix                                            covered by
    =====  ========  ============================================  =============================================  ==================
-   SR-1   high      A one-beat message right after a valid        One-beat and truncated messages can never be   ``review``
+   SR-1   high      A one-beat message right after a valid        One-beat and truncated messages can never be   ``corners``
                     multi-beat one needs the bank write ports in  valid. They are rejected without a staging
                     the cycle that the valid record's second row  write, and a truncation takes its own cycle
                     uses. A truncation and a new one-beat         at P1, so one beat never ends two messages.
                     message could end two messages in one beat.
-   SR-2   high      Beats with more than four SOHs took more      P1 charges one credit for each field sent to   ``review``
+   SR-2   high      Beats with more than four SOHs took more      P1 charges one credit for each field sent to   ``corners``
                     descriptor credits than lanes return, until   a lane, at most four a beat. Every credit
                     the port hung.                                returns, whatever the message's errors.
-   SR-3   high      Two long ClOrdIDs that share their first 16   A value that its record field can't hold       ``review``
+   SR-3   high      Two long ClOrdIDs that share their first 16   A value that its record field can't hold       ``corners``
                     bytes were accepted as the same order.        whole is a ``VALUE`` reject. Identifiers use
                                                                   a 16-byte field.
    SR-4   high      Deferred group checks ran after the data      Each check has its own context (slot, group,   ``groups``,
-                    they needed had gone, so an incomplete first  parent, count, AND of its instances' member    ``review``
+                    they needed had gone, so an incomplete first  parent, count, AND of its instances' member    ``corners``
                     instance passed.                              masks), completed when the group closes.
-   SR-5   medium    A core reset could clear the hash seed or     Seed, displacement and quiesce state are set   ``review``,
+   SR-5   medium    A core reset could clear the hash seed or     Seed, displacement and quiesce state are set   ``corners``,
                     the quiesce state.                            only while both resets are active together.    ``core_reset``
-   SR-6   high      No seed places 300 keys in 256 sets of two    A 64-entry displacement table, loaded over     ``review``
+   SR-6   high      No seed places 300 keys in 256 sets of two    A 64-entry displacement table, loaded over     ``capacity``
                     ways.                                         the register port, is XORed into the row.
    =====  ========  ============================================  =============================================  ==================

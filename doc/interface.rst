@@ -85,27 +85,27 @@ Register map
 
 .. table:: Registers (word addresses)
 
-   ===============  ===============  ======  =========================================================
-   address          name             access  contents
-   ===============  ===============  ======  =========================================================
-   0x0000           ``ID``           RO      0x4658_4401
-   0x0001           ``CONTROL``      RW      bit 0 ``QUIESCE``; 1 after power-up
-   0x0002           ``STATUS``       mixed   bit 0 ``QUIESCED`` (RO), bit 1 ``TABLE_ERROR`` (W1C),
-                                             bit 2 ``CORE_RESET`` (W1C)
-   0x0003           ``HASH_SEED``    RW*     dictionary hash seed; 0 after power-up
-   0x0004           ``ACCEPTED``     RO      messages accepted, wrapping
-   0x0005           ``REJECTED``     RO      reject events generated, wrapping
-   0x0006           ``DISCARDED``    RO      beats discarded outside a message, wrapping
-   0x0007           ``CREDITS``      RO      bits 6:0 free staging slots, bits 12:8 free reject
-                                             entries, bits 21:16 free descriptor credits
-   0x0100-0x013F    ``DISPLACEMENT`` RW*     bits 7:0 of displacement entry *i* at 0x0100 + *i*;
-                                             0 after power-up
-   0x1000-0x1FFF    dictionary       table   bits 11:10 copy read, 9:2 row, 1:0 word of the row
-   0x2000-0x21FF    descriptors      table   bits 8:3 row, 2:0 word of the row
-   0x3000-0x30FF    message types    table   bits 7:1 row, 0 word of the row
-   ===============  ===============  ======  =========================================================
+   ===============  =================  ======  =========================================================
+   address          name               access  contents
+   ===============  =================  ======  =========================================================
+   0x0000           ``ID``             RO      0x4658_4401
+   0x0001           ``CONTROL``        RW      bit 0 ``QUIESCE``; 1 after power-up
+   0x0002           ``STATUS``         mixed   bit 0 ``QUIESCED`` (RO), bit 1 ``TABLE_ERROR`` (W1C),
+                                               bit 2 ``CORE_RESET`` (W1C)
+   0x0003           ``HASH_SEED``      RW*     dictionary hash seed; 0 after power-up
+   0x0004           ``ACCEPTED``       RO      messages accepted, wrapping
+   0x0005           ``REJECTED``       RO      reject events generated, wrapping
+   0x0006           ``DISCARDED``      RO      beats discarded outside a message, wrapping
+   0x0007           ``CREDITS``        RO      bits 6:0 free staging slots, bits 12:8 free reject
+                                               entries, bits 21:16 free descriptor credits
+   0x0100-0x013F    ``DISPLACEMENT``   RW*     bits 7:0 of displacement entry *i* at 0x0100 + *i*;
+                                               0 after power-up
+   0x1000-0x1FFF    dictionary         table   bits 11:10 copy read, 9:2 row, 1:0 word of the row
+   0x2000-0x21FF    descriptors        table   bits 8:3 row, 2:0 word of the row
+   0x3000-0x30FF    message types      table   bits 7:1 row, 0 word of the row
+   ===============  =================  ======  =========================================================
 
-Word *w* of a row holds its bits 32w+31 to 32w. All four dictionary copies are written together by any address in
+RW* registers are written only while ``STATUS.QUIESCED`` is 1 (see Collisions). Word *w* of a row holds its bits 32w+31 to 32w. All four dictionary copies are written together by any address in
 the dictionary window, and a read returns the copy that bits 11:10 select. ``CREDITS`` reads 64, 16 and 32 when the
 block is idle.
 
@@ -117,26 +117,26 @@ Collisions
 
 .. table:: Requests that meet on one address or resource
 
-   =======================================  ===========================================================
-   case                                     outcome
-   =======================================  ===========================================================
-   table access (the three table windows)   acknowledged without effect, reads 0, and sets
-   while ``QUIESCED`` is 0                  ``STATUS.TABLE_ERROR``, because the single-port macros are
-                                            read every cycle
-   write to ``HASH_SEED`` or                ignored and sets ``STATUS.TABLE_ERROR``; reads are always
-   ``DISPLACEMENT`` while ``QUIESCED`` is 0 allowed
-   counter read while the counter counts    returns the value before the increment of that cycle
-   ``CONTROL.QUIESCE`` set in mid-message   beats already taken are decoded, the message stays open and
-                                            continues when ``QUIESCE`` is cleared
-   W1C write while the bit is being set     the bit stays set
-   register access when ``rst_core_n``      the access stalls until the core leaves reset, then takes
-   falls                                    effect once and is acknowledged
-   register access when ``rst_csr_n``       may or may not have taken effect, and is not acknowledged;
-   falls                                    the first access after the reset works as usual
-   ingress at a core reset                  beats in flight are dropped with no record or event; the
-                                            first beat after the reset must carry ``rx_start``
-   egress at a core reset                   a record or event being offered is withdrawn
-   =======================================  ===========================================================
+   =========================================  ===========================================================
+   case                                       outcome
+   =========================================  ===========================================================
+   table access (the three table windows)     acknowledged without effect, reads 0, and sets
+   while ``QUIESCED`` is 0                    ``STATUS.TABLE_ERROR``, because the single-port macros are
+                                              read every cycle
+   write to ``HASH_SEED`` or                  ignored and sets ``STATUS.TABLE_ERROR``; reads are always
+   ``DISPLACEMENT`` while ``QUIESCED`` is 0   allowed
+   counter read while the counter counts      returns the value before the increment of that cycle
+   ``CONTROL.QUIESCE`` set in mid-message     beats already taken are decoded, the message stays open and
+                                              continues when ``QUIESCE`` is cleared
+   W1C write while the bit is being set       the bit stays set
+   register access when ``rst_core_n``        the access stalls until the core leaves reset, then takes
+   falls                                      effect once and is acknowledged
+   register access when ``rst_csr_n``         may or may not have taken effect, and is not acknowledged;
+   falls                                      the first access after the reset works as usual
+   ingress at a core reset                    beats in flight are dropped with no record or event; the
+                                              first beat after the reset must carry ``rx_start``
+   egress at a core reset                     a record or event being offered is withdrawn
+   =========================================  ===========================================================
 
 Table writes are read-modify-write on the full row, so the four words of a dictionary row may be written in any
 order. After loading, software clears ``CONTROL.QUIESCE``. The block takes its first beat within three cycles.
