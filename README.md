@@ -33,8 +33,13 @@ the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off of the sources and bench, the flow through global placement with its checks, early sign-off and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | flow stages, each restarting from the last stage whose inputs changed |
-| `make signoff` | every stage to GDS and the full sign-off run |
+| `make synth`, `make floorplan`, `make place` | flow stages (ORFS in `build/flow/`, `NUM_CORES` = 4 by default) |
+| `make signoff-function` | the sign-off checks that need only the sources: lock, design, bench, coverage, mutants |
+| `make signoff-early` | the early sign-off of the placed database |
+| `make check-placement`, `make check-floorplan` | the project's own checks of the placed database and the flow settings |
+
+`make ci` took 57 minutes on this machine, most of it in the timing-driven repair of global placement. Routing,
+the hand-off views and `make signoff` (every stage to GDS and the full sign-off run) are not written yet.
 
 The project needs the machine's tools: `signoff` (the project's sign-off; only its SIGNOFF PASS signs the design
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, Verilator and Icarus Verilog.
