@@ -60,3 +60,8 @@ foreach inst [$block getInsts] {
     error "flip-flop [$inst getName] ([$master getName]) has no scan twin"
   }
 }
+
+# Free the scan enable for the rest of the flow
+# Held constant, scan_en would keep its net unbuffered and its shift paths without hold repair, so the flow
+# times it as a port. The sign-off modes hold it by case analysis.
+catch {unset_case_analysis [get_ports scan_en]}

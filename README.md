@@ -7,12 +7,12 @@ with ten SRAM macros: four dictionary copies, the group descriptors, the message
 
 ![layout](runs/layout.png)
 
-The design is not signed off. It has been taken through global placement (run r02), and the table below gives
+The design is not signed off. It has been taken through detailed placement (run r03), and the table below gives
 each target against what has been measured so far. Stages after placement have not been run yet.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func, SS 0.63 V 100 C with OCV | 850 MHz (1.176 ns), slack >= 0 | WNS +89.8 ps after global placement, placement parasitics | r02 |
+| core clock, func, SS 0.63 V 100 C with OCV | 850 MHz (1.176 ns), slack >= 0 | WNS +51.0 ps after detailed placement, placement parasitics | r03 |
 | hold, slow and fast corners | slack >= 0 | not run (no clock tree yet) | |
 | ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | bench `workload` |
 | latency, last SOH to first record beat | <= 14 cycles | 12 cycles | bench `workload` |
