@@ -1,15 +1,18 @@
 # Funen-FXD build
 
 NUM_CORES = 4
-FLOW_VARIANT = base
 FLOW_WORK = $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/fxd/$(FLOW_VARIANT)
+
+# Flow inputs: scripts/flow_stamp hashes the lines from here to the next blank line into every stage's stamp
+FLOW_VARIANT = base
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: synth floorplan place cts route final views-slow views-fast handoff flow-ci clean-flow check-placement check-placement-selftest check-floorplan \
+.PHONY: synth floorplan place cts route final eco views-slow views-fast handoff flow-ci clean-flow check-placement check-placement-selftest check-floorplan \
 	check-floorplan-selftest signoff-early
 
 # Flow stages
@@ -35,6 +38,17 @@ final:
 	$(FLOW_STAMP) restore
 	$(ORFS) finish
 	$(FLOW_STAMP) save
+
+# Timing ECO on the routed database: repair with extracted parasitics, reroute the changed nets, then the flow's
+# final report and GDS steps, in the flow variant eco
+ECO_VARIANT = eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/fxd/$(ECO_VARIANT)
+
+eco: final
+	rm -rf $(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		FXD_ECO_FROM=$(FLOW_RESULTS)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Hand-off views: GDS, DEF, netlist, SPEF, SDC for each mode, LEF abstract, Liberty for each corner, pin order
 # Each corner's Liberty is written in a session of its own.

@@ -1,6 +1,8 @@
 # Funen-FXD base design: sign-off configuration
 include = "signoff/fxd.limits.toml"
 design = "design.json"
+# A flat block of about 85,000 instances: every tool's time-out is multiplied by three
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/fxd/base/1_2_yosys.v"
