@@ -1,16 +1,17 @@
 # Hand-off views
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set corner $::env(CORNERS)
-if {[llength $corner] != 1} {
-  error "write the timing views one corner a session, not for CORNERS = $corner"
+if {[llength $::env(CORNERS)] != 1} {
+  error "write the timing views one corner a session, not for CORNERS = $::env(CORNERS)"
 }
-set output $::env(FXD_VIEWS_DIR)
-file mkdir $output
 
 # Load the final database with its parasitics
 # Only one corner's Liberty is loaded, since with several loaded the fast view takes the slow corner's delays.
+# The platform's Liberty script uses the name 'corner' itself, so it is set only after that script.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner $::env(CORNERS)
+set output $::env(FXD_VIEWS_DIR)
+file mkdir $output
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Drop the driving cell from the clock ports, because write_timing_model counts it into every arc
