@@ -100,8 +100,13 @@ global_route -start_incremental
 
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
-log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
+# Setup by sizing, threshold-voltage swap and pin swap only: rebuffering and cloning need the global routes of the
+# nets they split, which a routed database read from disk does not have (RSZ-0074 on the first such move)
+log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+  -verbose
 log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+puts $report [fxd_eco_slack "after repair, before legalization"]
 
 # Only new and resized cells move in legalization
 set changed [fxd_eco_changed_insts $block $before]
@@ -156,6 +161,13 @@ set summary [format "ECO changes: %d cells before, %d after, %d new or changed c
   $cells_before [llength [$block getInsts]] [dict size $changed] [llength $reroute] $destroyed]
 puts $summary
 puts $report $summary
+
+# A dry run stops here, with the repair and the list of changes reported but nothing rerouted or written
+if {[info exists ::env(FXD_ECO_DRY_RUN)] && $::env(FXD_ECO_DRY_RUN)} {
+  close $report
+  puts "ECO: dry run, stopped before routing; nothing written but $reports/eco.rpt"
+  exit
+}
 
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 

@@ -40,52 +40,51 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model $output/fxd_$corner.lib
 puts "Views: wrote $output/fxd_$corner.lib"
 
-# Abstract and pin order, once
-if {$corner ne "slow"} {
-  return
-}
-write_abstract_lef -bloat_occupied_layers $output/fxd.lef
-puts "Views: wrote $output/fxd.lef"
+# Abstract and pin order, once, in the slow corner's session
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $output/fxd.lef
+  puts "Views: wrote $output/fxd.lef"
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set pins {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach bpin [$bterm getBPins] {
-    set box [$bpin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
-    if {$y >= [$die yMax] - [$box dy]} {
-      set side north
-      set position $x
-    } elseif {$y <= [$die yMin] + [$box dy]} {
-      set side south
-      set position $x
-    } elseif {$x <= [$die xMin] + [$box dx]} {
-      set side west
-      set position $y
-    } else {
-      set side east
-      set position $y
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
     }
-    lappend pins [list $side $position [$bterm getName] [string tolower [$bterm getIoType]] $layer $x $y]
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+      if {$y >= [$die yMax] - [$box dy]} {
+        set side north
+        set position $x
+      } elseif {$y <= [$die yMin] + [$box dy]} {
+        set side south
+        set position $x
+      } elseif {$x <= [$die xMin] + [$box dx]} {
+        set side west
+        set position $y
+      } else {
+        set side east
+        set position $y
+      }
+      lappend pins [list $side $position [$bterm getName] [string tolower [$bterm getIoType]] $layer $x $y]
+    }
   }
-}
-set pin_file [open $output/fxd.pins.csv w]
-puts $pin_file "side,order,port,direction,layer,x_um,y_um"
-foreach side {north east south west} {
-  set order 0
-  foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $side]] {
-    lassign $pin side position name direction layer x y
-    puts $pin_file [format "%s,%d,%s,%s,%s,%.3f,%.3f" $side $order $name $direction $layer \
-      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    incr order
+  set pin_file [open $output/fxd.pins.csv w]
+  puts $pin_file "side,order,port,direction,layer,x_um,y_um"
+  foreach side {north east south west} {
+    set order 0
+    foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $side]] {
+      lassign $pin side position name direction layer x y
+      puts $pin_file [format "%s,%d,%s,%s,%s,%.3f,%.3f" $side $order $name $direction $layer \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr order
+    }
   }
+  close $pin_file
+  puts "Views: wrote $output/fxd.pins.csv with [llength $pins] pins"
 }
-close $pin_file
-puts "Views: wrote $output/fxd.pins.csv with [llength $pins] pins"

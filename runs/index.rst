@@ -14,4 +14,5 @@ is the worst hold slack, and area is the standard-cell area with macros.
    r02   2026-12-22  global placement   +89.8       0           n/a      n/a         n/a    19,531 at the floorplan
    r03   2026-12-22  detailed place     +51.0       0           n/a      n/a         n/a    55.9% utilization placed
    r04   2026-12-22  global route       -4.95 cts   -0.009      -89.5    0           n/a    14,778 hold buffers
+   r05   2026-12-22  GDS, sign-off      -173.6      -3.67       -41.9    0           0      13,465 cells, 60.7% utilization
    ====  ==========  =================  ==========  ==========  =======  ==========  =====  ===============================

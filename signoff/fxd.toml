@@ -73,3 +73,11 @@ reason = "the flops are swapped for scan flops after synthesis and the chains ar
 [power]
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# Reject-event bits that the specification holds at zero: bits 47:40 are zero, bit 39 is the top bit of a MsgType
+# character below 0x80, and bits 31:30 are the top bits of a reason code, all of which are below 16
+[[allow]]
+what = "constant_output"
+names = ["rej_event[30]", "rej_event[31]", "rej_event[39]", "rej_event[40]", "rej_event[41]", "rej_event[42]",
+         "rej_event[43]", "rej_event[44]", "rej_event[45]", "rej_event[46]", "rej_event[47]"]
+reason = "the reject event's layout in the specification holds these bits at zero"

@@ -496,6 +496,10 @@ module fxd_tb;
       fail("STATUS.QUIESCED never rose");
     endtask
 
+    // Message-type rows written over the register port at least once. The table is an SRAM with no reset, so a
+    // row that was never written holds no known value and is not read back.
+    static bit message_type_loaded [128];
+
     // Table loading from the model's shadow
     static task load_tables(bit all_descriptor_words = 0);
       int rows = 0;
@@ -504,6 +508,7 @@ module fxd_tb;
           for (int w = 0; w < 2; w++)
             csr_write(ADDR_MESSAGE_TYPES + 16'(2 * r + w), message_types[r][32*w +: 32]);
           message_type_dirty[r] = 0;
+          message_type_loaded[r] = 1;
           table_writes += 2;
         end
       for (int r = 0; r < 64; r++)
@@ -1815,7 +1820,7 @@ module fxd_tb;
     static task read_back_tables(bit dictionary_copies, bit all_descriptor_words, int row_step = 1);
       int rows = 0;
       for (int r = 0; r < 128; r++)
-        if (message_types[r] != '0 || r == "Z")
+        if (message_types[r] != '0 || (r == "Z" && message_type_loaded[r]))
           for (int w = 0; w < 2; w++)
             csr_expect(ADDR_MESSAGE_TYPES + 16'(2 * r + w), message_types[r][32*w +: 32],
                        $sformatf("message type %0d word %0d", r, w));

@@ -1,0 +1,19 @@
+name,figure,value
+fxd,bench_cycles,28888
+fxd,bench_ingress_gbps,108.84
+fxd,bench_latency_cycles,12
+fxd,bench_payload_gbps,103.92
+fxd,bench_traffic_end_ns,33226.1
+fxd,bench_traffic_start_ns,27897.7
+fxd,cell_area_um2,13465
+fxd,core_area_um2,36708.9
+fxd,die_area_um2,38429.6
+fxd,excepted_endpoints,336
+fxd,exceptions,10
+fxd,hold_slack_ns,-0.041905
+fxd,max_delays_ns,11.176
+fxd,period_ns,1.176
+fxd,setup_slack_ns,-0.173623
+fxd,synth_cells,81560
+fxd,timed_endpoints,59178
+fxd,wire_length_um,970458

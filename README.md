@@ -7,52 +7,78 @@ with ten SRAM macros: four dictionary copies, the group descriptors, the message
 
 ![layout](runs/layout.png)
 
-The design is not signed off. It has been taken through detailed placement (run r03), and the table below gives
-each target against what has been measured so far. Stages after placement have not been run yet.
+The design is **not signed off**. Run r05 took it from the RTL to GDS with `make signoff` and ran the whole sign-off
+(`signoff run signoff/fxd.toml`, both modes `func` and `shift`, slow and fast corners, extracted parasitics, power
+on the workload and static IR drop). The verdict was SIGNOFF FAIL: 20 checks passed, and gatesim, rtl, structure, power, ir, slack, clocks and electrical failed. Every check that failed stands in `signoff/pending` with its figure
+and cause, and `runs/r05-first-signoff.rst` is the run record. The design is flat, so no hierarchy's flat timing is
+needed.
+
+RTL freeze is declared: the RTL is frozen from run r05 on. A change to the RTL after freeze needs a reason from a
+report, a review finding or a failing test, and names that reason (Funen-FXD decoder specification, section RTL
+freeze). The core outline is fixed at 242.784 x 151.200 um inside a die of 247.104 x 155.520 um.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func, SS 0.63 V 100 C with OCV | 850 MHz (1.176 ns), slack >= 0 | WNS +51.0 ps after detailed placement, placement parasitics | r03 |
-| hold, slow and fast corners | slack >= 0 | not run (no clock tree yet) | |
-| ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | bench `workload` |
-| latency, last SOH to first record beat | <= 14 cycles | 12 cycles | bench `workload` |
-| starting utilization | 53% | 53.2% | r02 |
-| outline | about 1.6:1 | core 242.8 x 151.2 um (1.61:1), die 247.1 x 155.5 um | r02 |
-| SLVT share of cells | <= 28% | 7.7% after global placement | r02 |
-| placed instances | about 50,000 | 85,576 after global placement | r02 |
-| signal routing layers | M1 to M7 | M2 to M7 set in the flow | r02 |
-| static IR drop per rail | <= 3% | not run | |
-| port budgets, DRC, LVS, antennas | as the specification's limits | not run | |
+| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | -173.6 ps, 106 endpoints (extracted); -58.1 ps at global route | r05 |
+| hold, every mode and corner | slack >= 0 | -41.9 ps (shift, FF), -38.6 ps (func, FF), 45 endpoints | r05 |
+| clock slew at registers | <= 60 ps | 677 ps, 692 of 13,916 pins over | r05 |
+| port-register skew, clk_core | within 58.8 ps of the mean | 76.9 ps (slow), 66.6 ps (fast) | r05 |
+| ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r05, bench `workload` on the RTL |
+| latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r05, bench `workload` on the RTL |
+| bench on the final netlist | passes | fails in every run; cause not yet found | r05 |
+| starting utilization | 53% | 53.17% | r05 |
+| final utilization | recorded | 60.69% | r05 |
+| outline | about 1.6:1 | core 242.784 x 151.200 um (1.61:1), die 247.104 x 155.520 um | r05 |
+| SLVT share of cells | <= 28% | 8.03% | r05 |
+| placed instances | about 50,000 | 96,629 (96,619 cells and 10 macros) | r05 |
+| signal routing layers | M1 to M7 | M2 to M7; 0 DRC violations after detailed route | r05 |
+| DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r05 |
+| static IR drop per rail | <= 3% | not measured: the workload fails on the final netlist | r05 |
+| coverage | >= 90% of lines and branches | 100% of lines, 100% of branches (in CI) | r05 |
 
-The picture shows the placement of r02, cells coloured by unit (blue ingress and tokenizer, green lanes, red group
-engine, orange decision, record builder and egress, purple register port, grey cells that synthesis renamed) and
-the macros in dark grey. It is made by `scripts/layout_picture.py`.
+The picture shows the routed design of r05, cells coloured by unit (blue ingress and tokenizer, green lanes, red
+group engine, orange decision, record builder and egress, purple register port, grey cells that synthesis renamed)
+and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of the sources and bench, the flow through global placement with its checks, early sign-off and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | flow stages (ORFS in `build/flow/`, `NUM_CORES` = 4 by default) |
+| `make ci` | the test command: sign-off of the sources and bench (lock, design, bench, coverage, mutants), the flow through global placement with its checks, the self-tests of the project's own checks, and the early sign-off |
+| `make synth`, `floorplan`, `place`, `cts`, `route` | flow stages (ORFS in `build/flow/`, `NUM_CORES` = 4 by default) |
+| `make final` | every stage to the final database and GDS; a stage whose inputs are unchanged in content is kept (`scripts/flow_stamp`) |
+| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`), written to the flow variant `eco` |
+| `make views-slow`, `make views-fast` | the Liberty timing view of one corner, each in a session of its own; the slow one also writes the LEF abstract and the pin order |
+| `make handoff` | the hand-off views in `build/handoff/`: GDS, DEF, final netlist, SPEF, the SDC of each mode, LEF abstract, Liberty for each corner, pin order (`fxd.pins.csv`) |
+| `make signoff` | every stage from a clean build to GDS, the hand-off views, the whole sign-off run (`--record`), then `scan-flush`, `reset-x-check`, `measure` and `selftests`; it fails if any of them fails |
 | `make signoff-function` | the sign-off checks that need only the sources: lock, design, bench, coverage, mutants |
 | `make signoff-early` | the early sign-off of the placed database |
+| `make scan-flush` | shifts a pattern through every scan chain of the final netlist in Icarus (`scripts/scan_flush`) |
+| `make reset-x-check` | a four-state Icarus simulation of the final netlist: no control output is unknown after reset (`scripts/reset_x_check`) |
+| `make measure` | the targets that the sign-off command does not give: utilization, SLVT share, clock skew and insertion delay at port registers and macros, latency and throughput from the bench, placed instances (`scripts/measure`, `build/measure/measure.csv`) |
+| `make selftests` | each of the project's own checks run once on a bad input, where it must fail |
 | `make check-placement`, `make check-floorplan` | the project's own checks of the placed database and the flow settings |
 
-`make ci` took 57 minutes on this machine, most of it in the timing-driven repair of global placement. Routing,
-the hand-off views and `make signoff` (every stage to GDS and the full sign-off run) are not written yet.
+`make ci` took about 50 minutes on this machine. In run r05 at `NUM_CORES` = 12, the flow stages of `make signoff` took 3 hours 13 minutes (two hours of it detailed routing), the sign-off run 14 minutes and the own checks 10; the run was restarted once after the views, with every flow stage kept.
 
 The project needs the machine's tools: `signoff` (the project's sign-off; only its SIGNOFF PASS signs the design
-off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, Verilator and Icarus Verilog.
-`.ci/run` installs the Debian packages that the checks use.
+off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
+Verilog. `.ci/run` installs the Debian packages that the checks use.
+
+Open items are in `signoff/pending`, one row each with its figure and cause; `runs/r05-first-signoff.rst` gives
+the whole run. The project's own checks (`scan-flush`, `reset-x-check`, `measure`) each fail on a bad input in
+`make selftests`. Not yet done: the timing ECO stage (`make eco`) has only been tried as a dry run on r05, and the
+scan flush shifts only (no capture), and the reset check drives both resets together.
 
 | folder | contents |
 |---|---|
 | `rtl/` | the design, one module per file |
-| `sim/` | models of the SRAM macros that the kit ships without one |
+| `sim/` | models of the SRAM macros that the kit ships without one, and one that Icarus can read |
 | `tb/` | the self-checking testbench and the reference model |
 | `constraints/` | one SDC for each mode (`func`, `shift`) |
-| `flow/` | the flow's settings and its floorplan, power-grid, scan, clock-tree and repair scripts |
-| `signoff/` | sign-off configuration, the specification's limits and the list of open items |
-| `scripts/` | the project's own checks |
+| `flow/` | the flow's settings and its floorplan, power-grid, scan, clock-tree, ECO and view scripts |
+| `signoff/` | sign-off configuration, the specification's limits and the list of open items (`signoff/pending`) |
+| `scripts/` | the project's own checks and flow helpers |
+| `tests/` | the gate-level benches of the own checks and the bad inputs of their self-tests |
 | `doc/` | specification, interface, integration notes and design review |
-| `runs/` | the table of runs and the record of each run that decided something |
+| `runs/` | the table of runs, the record of each run that decided something, and `runs/signoff.csv` |
