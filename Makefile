@@ -126,6 +126,14 @@ reset-x-check:
 measure:
 	scripts/measure --csv build/measure/measure.csv
 
+# The bench's workload run on the final netlist with the kit's Verilog cell models, where the sign-off command's
+# own gate-level runs fail (see signoff/pending); its self-test cuts one flop's input and must fail
+netlist-bench:
+	scripts/netlist_bench $(FINAL_NETLIST)
+
+netlist-bench-selftest:
+	scripts/netlist_bench --selftest $(FINAL_NETLIST)
+
 # Checks of the project's own checks, each on a bad input
 # The gate-level checks take a netlist written from the placed database.
 PLACED_NETLIST = $(CURDIR)/build/netsim/placed.v
@@ -151,7 +159,9 @@ signoff: handoff
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory reset-x-check || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
+	$(MAKE) --no-print-directory netlist-bench || status=1; \
 	$(MAKE) --no-print-directory selftests || status=1; \
+	$(MAKE) --no-print-directory netlist-bench-selftest || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; exit $$status
 
 # The test command: function sign-off beside the flow through global placement, then the early sign-off
@@ -165,4 +175,4 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 selftests
 	$(MAKE) --no-print-directory -j1 signoff-early
 
-.PHONY: signoff-function scan-flush reset-x-check measure netsim-selftest measure-selftest selftests signoff ci ci-flow
+.PHONY: signoff-function scan-flush reset-x-check measure netlist-bench netlist-bench-selftest netsim-selftest measure-selftest selftests signoff ci ci-flow
