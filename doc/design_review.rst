@@ -2,9 +2,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and a second time,
-by reading alone, once the specification was under way. Each row is a case that broke the plan as it then stood,
-with the fix that the design carries and the bench run that covers it. Run names are those of ``fxd_tb``
+The design review's findings came in two parts: the first from the requirements and the plan alone, before design
+work, the second from reading the plan once the specification was under way. Each row is a case that broke the plan
+as it then stood, with the fix that the design carries and the bench run that covers it. Run names are those of ``fxd_tb``
 (``+test=NAME``).
 
 First review
@@ -49,7 +49,7 @@ First review
                                                                   before it pushes.
    =====  ========  ============================================  =============================================  ==================
 
-The reviewers also noted the 50 ps hold time at every macro input. The macros' clock arrival is planned before hold
+The first part also noted the 50 ps hold time at every macro input. The macros' clock arrival is planned before hold
 buffers are accepted, and the hold-buffer count is recorded in the run records.
 
 Second review
