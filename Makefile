@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: synth floorplan place cts route final eco views-slow views-fast handoff flow-ci clean-flow check-placement check-placement-selftest check-floorplan \
+.PHONY: synth floorplan place cts route final eco views-slow views-fast handoff handoff-fxd handoff-fxd_eco flow-ci clean-flow check-placement check-placement-selftest check-floorplan \
 	check-floorplan-selftest signoff-early
 
 # Flow stages
@@ -50,22 +50,36 @@ eco: final
 		FXD_ECO_FROM=$(FLOW_RESULTS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-# Hand-off views: GDS, DEF, netlist, SPEF, SDC for each mode, LEF abstract, Liberty for each corner, pin order
-# Each corner's Liberty is written in a session of its own.
+# Hand-off views of each revision, in a folder of its own and with the revision's name on every file: GDS, DEF,
+# netlist, SPEF, the SDC of each mode, LEF abstract, Liberty for each corner, pin order. Each corner's Liberty is
+# written in a session of its own, since with both corners loaded the fast view takes the slow corner's delays.
 HANDOFF = $(CURDIR)/build/handoff
-VIEWS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl FXD_VIEWS_DIR=$(HANDOFF)
+VIEWS = run RUN_SCRIPT=$(CURDIR)/flow/views.tcl
+
+# $(call handoff_copy,REVISION,RESULTS)
+define handoff_copy
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/6_final.def $(HANDOFF)/$(1)/$(1).def
+	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	cp constraints/fxd_func.sdc $(HANDOFF)/$(1)/$(1)_func.sdc
+	cp constraints/fxd_shift.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc
+	ls -l $(HANDOFF)/$(1)
+endef
 
 views-slow views-fast: views-%: final
-	$(VIEWS) RUN_LOG_NAME_STEM=7_views_$* CORNERS=$*
+	$(ORFS) $(VIEWS) FXD_VIEWS_DIR=$(HANDOFF)/fxd FXD_VIEWS_NAME=fxd RUN_LOG_NAME_STEM=7_views_$* CORNERS=$*
 
-handoff: final views-slow views-fast
-	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/fxd.gds
-	cp $(FLOW_RESULTS)/6_final.def $(HANDOFF)/fxd.def
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/fxd.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/fxd.spef
-	cp constraints/fxd_func.sdc constraints/fxd_shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+handoff-fxd: final views-slow views-fast
+	$(call handoff_copy,fxd,$(FLOW_RESULTS))
+
+# The ECO revision's views, from its final database (make eco-final)
+handoff-fxd_eco: eco-final
+	$(ECO_ORFS) $(VIEWS) FXD_VIEWS_DIR=$(HANDOFF)/fxd_eco FXD_VIEWS_NAME=fxd_eco RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow
+	$(ECO_ORFS) $(VIEWS) FXD_VIEWS_DIR=$(HANDOFF)/fxd_eco FXD_VIEWS_NAME=fxd_eco RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast
+	$(call handoff_copy,fxd_eco,$(ECO_FUNCTION_RESULTS))
+
+handoff: handoff-fxd handoff-fxd_eco
 
 # Flow through global placement with its checks, as run in CI
 flow-ci: clean-flow
@@ -153,19 +167,31 @@ measure-selftest:
 
 selftests: check-placement-selftest check-floorplan-selftest netsim-selftest measure-selftest
 
-# Full build to GDS, the hand-off views, the whole sign-off run and the project's own checks
-# Every check runs even when one before it fails, and the target fails if any did.
-signoff: handoff
+# Full build to GDS of both revisions, their hand-off views, the whole sign-off run of each and the project's own
+# checks on both final netlists. Every check runs even when one before it fails, and the target fails if any did.
+ECO_FINAL_NETLIST = $(ECO_FUNCTION_RESULTS)/6_final.v
+
+signoff: handoff eco-synth
 	@status=0; \
 	signoff run signoff/fxd.toml --record || status=1; \
+	signoff run signoff/fxd_eco.toml --record || status=1; \
 	$(MAKE) --no-print-directory rc-correlation || status=1; \
 	$(MAKE) --no-print-directory scan-flush || status=1; \
 	$(MAKE) --no-print-directory reset-x-check || status=1; \
 	$(MAKE) --no-print-directory measure || status=1; \
 	$(MAKE) --no-print-directory netlist-bench || status=1; \
+	$(MAKE) --no-print-directory scan-flush FINAL_NETLIST=$(ECO_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory reset-x-check FINAL_NETLIST=$(ECO_FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory netlist-bench-eco || status=1; \
+	$(MAKE) --no-print-directory eco-count || status=1; \
 	$(MAKE) --no-print-directory selftests || status=1; \
 	$(MAKE) --no-print-directory netlist-bench-selftest || status=1; \
+	$(MAKE) --no-print-directory eco-count-selftest || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; exit $$status
+
+# The ECO revision's bench (its workload, with the ECO dictionary images) on the ECO revision's final netlist
+netlist-bench-eco: eco-rtl
+	scripts/netlist_bench $(ECO_FINAL_NETLIST) --design design_eco.json --work build/netlist_bench_eco
 
 # The test command: function sign-off beside the flow through global placement, then the early sign-off
 ci:
@@ -178,7 +204,7 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 selftests
 	$(MAKE) --no-print-directory -j1 signoff-early
 
-.PHONY: signoff-function scan-flush reset-x-check measure netlist-bench netlist-bench-selftest netsim-selftest measure-selftest selftests signoff ci ci-flow
+.PHONY: signoff-function scan-flush reset-x-check measure netlist-bench netlist-bench-eco netlist-bench-selftest netsim-selftest measure-selftest selftests signoff ci ci-flow
 
 # Wire RC of the routed database against its sign-off extraction, with the set_layer_rc values that match it
 RC_CORRELATION = openroad -python -exit scripts/rc_correlation

@@ -10,8 +10,10 @@ design ``fxd`` and the ECO revision ``fxd_eco``, which adds the price rule of th
 Views
 =====
 
-``make handoff`` writes the views of the base design into ``build/handoff/``. Every file name starts with the
-revision's name, so the views of the two revisions can't be mixed up.
+``make handoff`` writes the views of each revision into a folder of its own, ``build/handoff/fxd/`` and
+``build/handoff/fxd_eco/``. Every file name starts with the revision's name, and each Liberty library is named
+after its revision and corner (``fxd_slow``, ``fxd_eco_fast``), so the views of the two revisions can't be mixed
+up. The table names the base design's files; the ECO revision's have ``fxd_eco`` in place of ``fxd``.
 
 .. table:: Hand-off views
 
@@ -32,7 +34,8 @@ revision's name, so the views of the two revisions can't be mixed up.
    =======================  ======================================================================================
 
 The pins follow the interface specification: ingress on the west edge, record egress and reject events on the
-east edge, the register port on the south edge, and the clocks, resets and scan ports on the north edge. The ECO revision's views carry the prefix ``fxd_eco`` and have the same pin order.
+east edge, the register port on the south edge, and the clocks, resets and scan ports on the north edge. The ECO
+revision has the same pins in the same order.
 
 The SRAM macros have typical timing views only, so every figure of a path into or out of a macro (the dictionary
 address and read data paths among them) is an estimate at SS and FF. The macros' power figures are the

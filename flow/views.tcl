@@ -11,12 +11,14 @@ if {[llength $::env(CORNERS)] != 1} {
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set corner $::env(CORNERS)
 set output $::env(FXD_VIEWS_DIR)
+# The revision's name, which every view's file name begins with, so that the two revisions' views cannot be mixed
+set revision $::env(FXD_VIEWS_NAME)
 file mkdir $output
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # Drop the driving cell from the clock ports, because write_timing_model counts it into every arc
 set source [open $::env(RESULTS_DIR)/6_final.sdc]
-set views_sdc $output/fxd_views_$corner.sdc
+set views_sdc $output/${revision}_views_$corner.sdc
 set filtered [open $views_sdc w]
 set dropped 0
 while {[gets $source line] >= 0} {
@@ -37,13 +39,13 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Timing model of this corner
-write_timing_model $output/fxd_$corner.lib
-puts "Views: wrote $output/fxd_$corner.lib"
+write_timing_model -library_name ${revision}_$corner $output/${revision}_$corner.lib
+puts "Views: wrote $output/${revision}_$corner.lib"
 
 # Abstract and pin order, once, in the slow corner's session
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $output/fxd.lef
-  puts "Views: wrote $output/fxd.lef"
+  write_abstract_lef -bloat_occupied_layers $output/$revision.lef
+  puts "Views: wrote $output/$revision.lef"
 
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -74,7 +76,7 @@ if {$corner eq "slow"} {
       lappend pins [list $side $position [$bterm getName] [string tolower [$bterm getIoType]] $layer $x $y]
     }
   }
-  set pin_file [open $output/fxd.pins.csv w]
+  set pin_file [open $output/$revision.pins.csv w]
   puts $pin_file "side,order,port,direction,layer,x_um,y_um"
   foreach side {north east south west} {
     set order 0
@@ -86,5 +88,5 @@ if {$corner eq "slow"} {
     }
   }
   close $pin_file
-  puts "Views: wrote $output/fxd.pins.csv with [llength $pins] pins"
+  puts "Views: wrote $output/$revision.pins.csv with [llength $pins] pins"
 }

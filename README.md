@@ -63,9 +63,10 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make eco-count` | what the functional ECO changed against the base database (`scripts/eco_count`; `make eco-count-selftest` must fail on two defects) |
 | `make rc-correlation` | per-layer wire RC fitted to the sign-off extraction of the routed database, against the flow's values (`scripts/rc_correlation`; `make rc-correlation-selftest` must fail on a truncated SPEF) |
 | `make gatesim-case` | the five-cell case in which Verilator leaves a port's gate stale behind a scan flop (`tests/cases/gatesim_scan_flop`) |
-| `make views-slow`, `make views-fast` | the Liberty timing view of one corner, each in a session of its own; the slow one also writes the LEF abstract and the pin order |
-| `make handoff` | the hand-off views in `build/handoff/`: GDS, DEF, final netlist, SPEF, the SDC of each mode, LEF abstract, Liberty for each corner, pin order (`fxd.pins.csv`) |
-| `make signoff` | every stage from a clean build to GDS, the hand-off views, the whole sign-off run (`--record`), then `scan-flush`, `reset-x-check`, `measure`, `netlist-bench`, `selftests` and `netlist-bench-selftest`; it fails if any of them fails |
+| `make views-slow`, `make views-fast` | the base design's Liberty timing view of one corner, each in a session of its own; the slow one also writes the LEF abstract and the pin order |
+| `make handoff` | the hand-off views of both revisions, in `build/handoff/fxd/` and `build/handoff/fxd_eco/`, each file named after its revision: GDS, DEF, final netlist, SPEF, the SDC of each mode, LEF abstract, Liberty for each corner, pin order (`fxd.pins.csv`, `fxd_eco.pins.csv`); `make handoff-fxd` and `make handoff-fxd_eco` write one revision's |
+| `make netlist-bench-eco` | the ECO revision's bench (its workload with the ECO dictionary images) on the ECO revision's final netlist |
+| `make signoff` | every stage of both revisions from a clean build to GDS (the base design, then the ECO on its routed database), the hand-off views of both, the whole sign-off run of each (`--record`), then on the base's final netlist `rc-correlation`, `scan-flush`, `reset-x-check`, `measure` and `netlist-bench`, on the ECO revision's `scan-flush`, `reset-x-check`, `netlist-bench-eco` and `eco-count`, and the self-tests; it fails if any of them fails |
 | `make signoff-function` | the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), for the base design and for the ECO revision |
 | `make signoff-early` | the early sign-off of the placed database |
 | `make scan-flush` | shifts a pattern through every scan chain of the final netlist in Icarus (`scripts/scan_flush`) |
