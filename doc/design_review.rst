@@ -104,3 +104,21 @@ were written, by working the cases below through it.
                     reset in a flagged message, marked framing    section states.                                ``core_reset``
                     tags.
    =====  ========  ============================================  =============================================  ==================
+
+Changes after freeze
+====================
+
+Each change to the RTL after freeze, with the report that called for it and the checks that cover it.
+
+.. table::
+
+   =====  ========  ============================================  =============================================  ==================
+   ID     severity  report                                        change                                         covered by
+   =====  ========  ============================================  =============================================  ==================
+   CF-1   medium    Sign-off rtl check on r06's clock-tree        The last lane's close mask, which the stack    ``groups``,
+                    database: 1,536 registers unmatched. The      gives as all ones, passes to the contexts      ``workload``,
+                    group contexts read the last lane's close     unregistered. No cycle of behaviour changes:   sign-off rtl
+                    mask from 48 registers of a constant, which   the contexts read the mask only in the cycle   check of the next
+                    synthesis drops, so the netlist has no        after the close, when the register held the    run
+                    counterpart for them.                         same all-ones value.
+   =====  ========  ============================================  =============================================  ==================

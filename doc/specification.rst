@@ -400,6 +400,12 @@ The RTL is frozen. After freeze, a change to the RTL needs a reason from a repor
 test, and the change names that reason. A change asked for as an ECO is made by script on the frozen design's routed
 database and leaves the RTL of the base design as it is.
 
+One change has been made after freeze. The last lane's close mask is passed to the group contexts unregistered,
+since the stack gives it as all ones (a level opened in a beat's last field has no later field in that beat).
+Synthesis had dropped its 48 registers as a constant, so the final netlist lacked registers that the RTL held, and
+the sign-off rtl check could not match the 1,536 context registers behind them. The change alters no cycle of the
+block's behaviour; it is listed in the design review (section Changes after freeze).
+
 ECO revision
 ============
 

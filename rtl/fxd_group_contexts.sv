@@ -79,7 +79,6 @@ module fxd_group_contexts
     logic [5:0]  group;
     logic [5:0]  parent;
     logic [7:0]  count;
-    logic [47:0] mask;
 
     fxd_clock_gate u_gate (
       .clk         (clk),
@@ -92,13 +91,26 @@ module fxd_group_contexts
       group <= close_group[s];
       parent <= close_parent[s];
       count <= close_count[s];
-      mask <= close_mask[s];
     end
 
     assign close_group_e1[s] = group;
     assign close_parent_e1[s] = parent;
     assign close_count_e1[s] = count;
-    assign close_mask_e1[s] = mask;
+
+    // A level opened in the beat's last lane has no later field in that beat, so the stack gives its close a mask
+    // of all ones. That mask is passed on unregistered: a register of a constant is dropped by synthesis, and the
+    // RTL would then hold 48 registers that the netlist has not (change after freeze, from the rtl check).
+    if (s == SOURCES - 1) begin : g_constant_mask
+      assign close_mask_e1[s] = close_mask[s];
+    end else begin : g_mask
+      logic [47:0] mask;
+
+      always_ff @(posedge clk_close) begin
+        mask <= close_mask[s];
+      end
+
+      assign close_mask_e1[s] = mask;
+    end
   end
 
   // Track the message in G2. Its contexts from earlier beats are the newest in the queue or still in the register
