@@ -291,3 +291,21 @@ eco-count-selftest:
 	@echo "eco_count failed on both defects, as it must"
 
 .PHONY: eco-function eco-final eco-synth eco-count eco-count-selftest
+
+# Side run of the clock-tree stage on the base's placement, in a flow variant of its own (runs/r07-clock-tree-probes.rst),
+# with the flow's switches given on the command line (FXD_GATE_LEAVES, FXD_CLOCK_BALANCE, FXD_CTS_NO_REPAIR, CTS_ARGS),
+# then the arrival at each gate's registers
+PROBE = ctsprobe
+PROBE_RESULTS = $(FLOW_WORK)/results/asap7/fxd/$(PROBE)
+
+cts-probe:
+	mkdir -p $(PROBE_RESULTS)
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(PROBE_RESULTS)/
+	rm -f $(PROBE_RESULTS)/4_*
+	$(ORFS) FLOW_VARIANT=$(PROBE) do-4_1_cts
+
+clock-arrivals:
+	PROBE_ODB=4_1_cts.odb PROBE_SDC=3_place.sdc $(ORFS) FLOW_VARIANT=$(PROBE) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_arrivals
+
+.PHONY: cts-probe clock-arrivals

@@ -39,22 +39,7 @@ proc fxd_driver_xy {net} {
   error "net [$net getName] has no driver"
 }
 
-# Split a set of sink pins into groups that each span at most the given half-perimeter, by halving the set
-# across its longer side
-proc fxd_split_sinks {sinks span limit} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {($width + $height <= $span && [llength $sinks] <= $limit) || [llength $sinks] < 2} {
-    return [list $sinks]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -real -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [fxd_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $limit] \
-    [fxd_split_sinks [lrange $sorted $half end] $span $limit]]
-}
+# fxd_split_sinks, which splits a set of sink pins into groups of a given span, is defined in cts_pre.tcl
 
 # Split the wide leaves of the gated trees. The tree builder clusters the sinks of a net only above 200 sinks, so
 # the gated nets, all smaller, end in branch buffers that drive up to 17 registers spread over as much as 150 um,
@@ -203,6 +188,12 @@ dict for {inst_name pins} $macro_pins {
 global_connect
 
 # Order each scan chain by leaf net, now that the leaves are known
+# Balance the arrivals bottom up with delay chains (flow/clock_balance.tcl), when FXD_CLOCK_BALANCE is 1. Tried
+# in side runs of the clock-tree stage (runs/r07-clock-tree-probes.rst); the flow does not use it yet.
+if {[info exists ::env(FXD_CLOCK_BALANCE)] && $::env(FXD_CLOCK_BALANCE) == 1} {
+  source $::env(FXD_FLOW)/clock_balance.tcl
+}
+
 source $::env(FXD_FLOW)/scan_reorder.tcl
 
 # The tree's trunk keeps the non-default rule that the tree builder gives its root nets
@@ -229,7 +220,10 @@ report_worst_slack -min
 report_tns
 
 # Setup and hold repair at both corners, then legalize
-repair_timing_helper
+# A side run of the clock-tree stage may stop short of the repair (FXD_CTS_NO_REPAIR = 1), to read the tree alone
+if {![info exists ::env(FXD_CTS_NO_REPAIR)] || $::env(FXD_CTS_NO_REPAIR) != 1} {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

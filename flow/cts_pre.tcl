@@ -31,3 +31,73 @@ if {[llength $clocked_macros] != 10} {
   error "expected ten macros with clock pins, found [llength $clocked_macros]"
 }
 puts "Clock tree: [llength $::fxd_macro_clock_pins] macro clock pins taken off the tree"
+
+# Leaf buffers under the clock gates. The tree builder clusters the sinks of a net only above 200 sinks, and
+# every gated net is smaller, so it would end each gated tree in leaves that span up to 150 um. Here each gated
+# net's registers are split into groups of at most 16 within 20 um (half-perimeter), and every group gets a leaf
+# buffer at its centre, before the tree is built. The tree builder then takes the leaf buffers as the gate's
+# sinks and balances the whole gated tree, leaf buffers included, against the ungated one. Used when
+# FXD_GATE_LEAVES is 1; tried in side runs of the clock-tree stage (runs/r07-clock-tree-probes.rst), not yet in
+# the flow.
+# Split a set of sink pins into groups that each span at most the given half-perimeter, by halving the set
+# across its longer side (used here and in cts_post.tcl)
+proc fxd_split_sinks {sinks span limit} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {($width + $height <= $span && [llength $sinks] <= $limit) || [llength $sinks] < 2} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [fxd_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $limit] \
+    [fxd_split_sinks [lrange $sorted $half end] $span $limit]]
+}
+if {[info exists ::env(FXD_GATE_LEAVES)] && $::env(FXD_GATE_LEAVES) == 1} {
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set gated_nets 0
+  set leaf_buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          error "gated clock [$net getName] drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not a register"
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    set groups [fxd_split_sinks $sinks [expr {20 * $dbu}] 16]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    foreach group $groups {
+      set x [expr {round([tcl::mathfunc::double [expr [join [lmap sink $group {lindex $sink 1}] +]]] / [llength $group])}]
+      set y [expr {round([tcl::mathfunc::double [expr [join [lmap sink $group {lindex $sink 2}] +]]] / [llength $group])}]
+      set buffer [odb::dbInst_create $block $leaf_master clkbuf_gleaf_$leaf_buffers]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set leaf [odb::dbNet_create $block clknet_gleaf_$leaf_buffers]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      incr leaf_buffers
+    }
+    incr gated_nets
+  }
+  global_connect
+  puts "Clock tree: $gated_nets gated nets wider than 20 um or 16 registers get $leaf_buffers leaf buffers"
+}

@@ -1,0 +1,94 @@
+====================================================
+r07: side runs of the clock-tree stage on r06's placement
+====================================================
+
+Six side runs of the clock-tree stage, each from r06's placed database (``3_place.odb``) in a flow variant of its
+own, to find a tree whose skew the repair can close. None changed the flow's default: each is switched on by a
+setting that the flow reads (``FXD_GATE_LEAVES``, ``FXD_CLOCK_BALANCE``, ``CTS_ARGS``), and ``FXD_CTS_NO_REPAIR``
+stops the stage before its repair so that the tree can be read alone. Every figure here is from placement
+parasitics with the fitted clock-wire RC (0.179 fF/um, 41.4 ohm/um) unless it says global route; arrivals are at
+the slow corner at the 13,839 clock pins of ``clk_core``, setup in mode ``func`` at the slow corner and hold at
+the fast one. The runs used two or three threads beside r06's detailed routing.
+
+The side runs
+=============
+
+A
+  The flow as r06 ran it: TritonCTS, then the leaf split of ``flow/cts_post.tcl``. Repeated r06's figures
+  exactly (setup -80.66 ps, hold -154.80 ps before repair).
+B
+  ``FXD_GATE_LEAVES=1``: before the tree is built, every clock gate's registers are split into groups of at most
+  16 within 20 um and each group gets a leaf buffer at its centre (190 gates, 2,134 leaf buffers). TritonCTS then
+  takes the leaf buffers as the gate's sinks.
+C
+  A, with the gates clustered tighter on the ungated trunk (``-macro_clustering_max_diameter 30
+  -macro_clustering_size 4``; TritonCTS had clustered the 204 gates in fours over up to 174.5 um) and
+  ``-sink_clustering_max_diameter 20 -sink_clustering_size 12 -balance_levels``.
+D
+  B with the gate clustering of C.
+E
+  A, then ``FXD_CLOCK_BALANCE=1`` (``flow/clock_balance.tcl``): every net of the tree, deepest first, delays each
+  subtree or sink that arrives more than 12 ps before the latest one on the same net by a chain of ``BUFx2``
+  cells in front of it, in two passes (937 chains, 1,579 buffers).
+F
+  D, then the balance of E (961 chains, 1,304 buffers).
+
+.. table:: Tree before repair (clock-tree stage)
+
+   =====  ===============  ===============  ====================  ====================  ===================
+   run    setup WNS (ps)   hold WNS (ps)    arrival range (ps)    gate means (ps)       widest gate (ps)
+   =====  ===============  ===============  ====================  ====================  ===================
+   A      -80.66           -154.80          477.1 to 702.7        496.3 to 646.8        158.8
+   B      -208.63          -166.50          571.4 to 750.6        594.8 to 737.6        92.5
+   C      -87.39           -148.35          480.3 to 706.4        543.1 to 625.3        159.1
+   D      -181.46          -121.67          553.7 to 698.4        570.6 to 690.0        102.3
+   E      -82.40           -78.79           665.6 to 724.2        675.5 to 721.2        43.5
+   F      -213.36          -89.85           671.3 to 733.9 (*)    not read              not read
+   =====  ===============  ===============  ====================  ====================  ===================
+
+Arrivals are those of the 13,825 registers of ``clk_core`` (``make clock-arrivals PROBE=NAME``, which runs
+``scripts/clock_arrivals.tcl``). "Gate means" is the spread of the mean arrival under each clock gate (the ungated
+registers counted as one gate), and "widest gate" the largest spread of arrivals under one gate. (*) F was stopped
+in its repair and left no database; its range is the balance's own report, over the 13,839 clock pins with the
+macros'.
+
+What they show
+==============
+
+- The wide spread under one gate comes from the leaf split: its copies are fed from the leaf buffer over up to
+  100 um of unbuffered wire. Leaf buffers placed before the tree is built (B, D, F) halve it, since TritonCTS then
+  buffers the way to them.
+- They also make every gated tree deeper: the registers under a gate sit 5 to 9 levels below it in B and D,
+  against 2 to 4 in A. Setup falls to -181 to -213 ps in B, D and F. The worst paths of those three runs were not
+  read; the likely cause, not yet shown, is the clock-gating check at each gate's enable, whose clock pin is now
+  clocked that much earlier than its registers. In a first trial of the balance on A's finished tree (by a side
+  script that was not kept), whose gated trees keep A's depth, the worst setup paths were such enable checks, of
+  the reject queue's gates, at -103.6 ps.
+- Clustering the gates tighter on the trunk (C) halves the spread between gates' means (150 to 82 ps) but not the
+  hold misses, which come from the spread under single gates.
+- The bottom-up balance (E) halves the hold miss before repair, to -78.8 ps, with setup as it was, and the repair
+  of the clock-tree stage then ends at setup -14.17 ps and hold -0.01 ps with 9,452 hold buffers (r06: 9,741).
+
+Global route of E
+=================
+
+E was taken through global routing (0 overflow, 34.76% of the derated resources, 1,191,716 um). Before repair,
+setup read -316.2 ps over 143 endpoints (r06: -388.1 ps, 149) and hold -174.6 ps over 1,489 endpoints (r06:
+-155.0 ps, 1,766). Setup repair closed setup (+0.07 ps: 881 cells resized, 158 buffers, 6 clones). The hold
+repair stalled as r06's did, at -124.1 ps on ``u_tokenizer.u_align.carry_tag_q[9]`` (a scan shift path), and the
+run was stopped after 680 iterations. The balance, made with placement parasitics, did not hold once the clock
+nets were routed: the leaf split's long feeds read differently on global routes.
+
+Conclusion for the next run
+===========================
+
+The flow keeps the tree of r06 (A) for now. The next run needs the balance done where the clock wires are known,
+on global-route parasitics, and without unbuffered feeds to the leaf copies; the switches above stay in the flow's
+scripts so that each side run can be repeated from the committed files::
+
+    make cts-probe PROBE=ctsE FXD_CLOCK_BALANCE=1 FXD_CTS_NO_REPAIR=1 NUM_CORES=3
+    make clock-arrivals PROBE=ctsE
+
+``cts-probe`` copies the base's ``3_place.odb`` and ``3_place.sdc`` into the variant and runs the clock-tree step
+alone; the variant's global route was run with the flow's ``do-4_cts`` and ``do-5_1_grt`` steps in the same
+variant.
