@@ -76,15 +76,31 @@ E was taken through global routing (0 overflow, 34.76% of the derated resources,
 setup read -316.2 ps over 143 endpoints (r06: -388.1 ps, 149) and hold -174.6 ps over 1,489 endpoints (r06:
 -155.0 ps, 1,766). Setup repair closed setup (+0.07 ps: 881 cells resized, 158 buffers, 6 clones). The hold
 repair stalled as r06's did, at -124.1 ps on ``u_tokenizer.u_align.carry_tag_q[9]`` (a scan shift path), and the
-run was stopped after 680 iterations. The balance, made with placement parasitics, did not hold once the clock
-nets were routed: the leaf split's long feeds read differently on global routes.
+run was stopped after 680 iterations.
+
+E was then routed globally again without repair (``SKIP_INCREMENTAL_REPAIR=1``), and its worst hold path read on
+global-route parasitics (``report_checks -path_delay min -corner fast`` on ``5_1_grt.odb``): -122.7 ps into
+``u_tokenizer.u_align.g_output[3].field_q[141]`` (SI), launched at 356.6 ps and captured at 558.9 ps. Of the
+capture clock, 157.3 ps lies in one hop, from the branch buffer ``clkbuf_4_0_0`` of the gate's tree to the balance
+buffer ``clkbal_1499``, which stands beside the leaf copy ``clkbuf_split_839`` at the far end of the copy's feed.
+With placement parasitics the balance had read that copy as early and delayed it further. So the balance, made with
+placement parasitics, did not hold once the clock nets were routed, and the cause is the same unbuffered feed of
+the leaf copies that r06's record found: a feed of up to 100 um on the lower layers reads about 150 ps on global
+routes and much less on the placement estimate.
 
 Conclusion for the next run
 ===========================
 
-The flow keeps the tree of r06 (A) for now. The next run needs the balance done where the clock wires are known,
-on global-route parasitics, and without unbuffered feeds to the leaf copies; the switches above stay in the flow's
-scripts so that each side run can be repeated from the committed files::
+The flow keeps the tree of r06 (A) for now. For the next run:
+
+- Feed every leaf copy through buffers no more than about 30 um apart, or cluster the gated leaves before the tree
+  is built without deepening the trees under the gates, so that no clock net has a long unbuffered wire.
+- Balance where the clock wires are known: with global-route parasitics in the global-route stage, before its
+  repair, and not only at the tree.
+- Mend the remaining scan shift hold misses (most of the worst ones are SI pins) by delay in front of the SI pin
+  alone, which no functional path shares.
+
+The switches above stay in the flow's scripts so that each side run can be repeated from the committed files::
 
     make cts-probe PROBE=ctsE FXD_CLOCK_BALANCE=1 FXD_CTS_NO_REPAIR=1 NUM_CORES=3
     make clock-arrivals PROBE=ctsE
