@@ -188,6 +188,12 @@ dict for {inst_name pins} $macro_pins {
 global_connect
 
 # Order each scan chain by leaf net, now that the leaves are known
+# Buffer the long feeds between tree cells (flow/clock_feeds.tcl), when FXD_CLOCK_FEEDS is 1. Tried in side runs
+# of the clock-tree stage (runs/r07-clock-tree-probes.rst); the flow does not use it yet.
+if {[info exists ::env(FXD_CLOCK_FEEDS)] && $::env(FXD_CLOCK_FEEDS) == 1} {
+  source $::env(FXD_FLOW)/clock_feeds.tcl
+}
+
 # Balance the arrivals bottom up with delay chains (flow/clock_balance.tcl), when FXD_CLOCK_BALANCE is 1. Tried
 # in side runs of the clock-tree stage (runs/r07-clock-tree-probes.rst); the flow does not use it yet.
 if {[info exists ::env(FXD_CLOCK_BALANCE)] && $::env(FXD_CLOCK_BALANCE) == 1} {

@@ -2,9 +2,9 @@
 r07: side runs of the clock-tree stage on r06's placement
 ====================================================
 
-Six side runs of the clock-tree stage, each from r06's placed database (``3_place.odb``) in a flow variant of its
+Seven side runs of the clock-tree stage, each from r06's placed database (``3_place.odb``) in a flow variant of its
 own, to find a tree whose skew the repair can close. None changed the flow's default: each is switched on by a
-setting that the flow reads (``FXD_GATE_LEAVES``, ``FXD_CLOCK_BALANCE``, ``CTS_ARGS``), and ``FXD_CTS_NO_REPAIR``
+setting that the flow reads (``FXD_GATE_LEAVES``, ``FXD_CLOCK_FEEDS``, ``FXD_CLOCK_BALANCE``, ``CTS_ARGS``), and ``FXD_CTS_NO_REPAIR``
 stops the stage before its repair so that the tree can be read alone. Every figure here is from placement
 parasitics with the fitted clock-wire RC (0.179 fF/um, 41.4 ohm/um) unless it says global route; arrivals are at
 the slow corner at the 13,839 clock pins of ``clk_core``, setup in mode ``func`` at the slow corner and hold at
@@ -32,6 +32,10 @@ E
   cells in front of it, in two passes (937 chains, 1,579 buffers).
 F
   D, then the balance of E (961 chains, 1,304 buffers).
+G
+  A, then ``FXD_CLOCK_FEEDS=1`` (``flow/clock_feeds.tcl``): every tree cell more than 30 um from its net's driver
+  gets its own chain of ``BUFx4`` repeaters at most 30 um apart (523 feeds, 731 repeaters), then the balance of E
+  (1,333 chains, 3,307 buffers). Run after E's global route, to remove the long feeds that E's global route showed.
 
 .. table:: Tree before repair (clock-tree stage)
 
@@ -44,6 +48,7 @@ F
    D      -181.46          -121.67          553.7 to 698.4        570.6 to 690.0        102.3
    E      -82.40           -78.79           665.6 to 724.2        675.5 to 721.2        43.5
    F      -213.36          -89.85           671.3 to 733.9 (*)    not read              not read
+   G      -125.06          -106.11          895.4 to 962.4        904.8 to 958.2        47.1
    =====  ===============  ===============  ====================  ====================  ===================
 
 Arrivals are those of the 13,825 registers of ``clk_core`` (``make clock-arrivals PROBE=NAME``, which runs
@@ -88,13 +93,25 @@ placement parasitics, did not hold once the clock nets were routed, and the caus
 the leaf copies that r06's record found: a feed of up to 100 um on the lower layers reads about 150 ps on global
 routes and much less on the placement estimate.
 
+Buffered feeds (G)
+==================
+
+With the feeds buffered, the repeaters put up to 315 ps between the earliest and the latest sink before the
+balance (623.1 to 937.9 ps), and the balance then raised every sink to about 0.9 ns with 3,307 buffers. The spread
+at the slow corner is as small as E's, but the hold miss before repair is worse (-106.1 ps against -78.8 ps), and
+the legalization of the 4,038 new cells took setup to -159.7 ps. The balance is made at the slow corner, where the
+chains' cell delays and the feeds' wire delays scale differently than at the fast corner that hold is judged at;
+with so much of the latency in chains, the tree is balanced at one corner only. G is not kept either.
+
 Conclusion for the next run
 ===========================
 
 The flow keeps the tree of r06 (A) for now. For the next run:
 
-- Feed every leaf copy through buffers no more than about 30 um apart, or cluster the gated leaves before the tree
-  is built without deepening the trees under the gates, so that no clock net has a long unbuffered wire.
+- Remove the long feeds at their cause rather than by repeaters: place each group's leaf buffer so that the
+  branch above it, not a long wire, reaches it (for example by splitting the leaves before the tree builder runs,
+  while keeping the trees under the gates at their depth), since repeaters added afterwards put the latency in
+  cell delay that scales differently from the wires between corners.
 - Balance where the clock wires are known: with global-route parasitics in the global-route stage, before its
   repair, and not only at the tree.
 - Mend the remaining scan shift hold misses (most of the worst ones are SI pins) by delay in front of the SI pin
