@@ -99,13 +99,7 @@ proc fxd_balance_chain {iterm count} {
   lassign [$iterm getAvgXY] found x y
   $iterm disconnect
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $::block $::balance_master clkbal_$::balance_buffers]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $::block clknet_bal_$::balance_buffers]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    set net [fxd_clock_buffer $::balance_master clkbal_$::balance_buffers clknet_bal_$::balance_buffers $x $y $net]
     incr ::balance_buffers
   }
   $iterm connect $net

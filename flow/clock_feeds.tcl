@@ -37,13 +37,7 @@ proc fxd_feed_chain {net driver_x driver_y iterm} {
       set px $x
       set py [expr {round($driver_y + ($y >= $driver_y ? 1 : -1) * ($along - $across))}]
     }
-    set buffer [odb::dbInst_create $::feed_block $::feed_master clkbuf_feed_$::feed_buffers]
-    $buffer setLocation $px $py
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $::feed_block clknet_feed_$::feed_buffers]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    set net [fxd_clock_buffer $::feed_master clkbuf_feed_$::feed_buffers clknet_feed_$::feed_buffers $px $py $net]
     incr ::feed_buffers
   }
   $iterm connect $net

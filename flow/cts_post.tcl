@@ -86,13 +86,8 @@ foreach net [$block getNets] {
     if {$index == $nearest} {
       continue
     }
-    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$split_buffers]
-    $buffer setLocation [lindex $centre 0] [lindex $centre 1]
-    $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block clknet_split_$split_buffers]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $branch
-    [$buffer findITerm Y] connect $leaf
+    set leaf [fxd_clock_buffer [$driver getMaster] clkbuf_split_$split_buffers clknet_split_$split_buffers \
+      [lindex $centre 0] [lindex $centre 1] $branch]
     foreach sink $group {
       set iterm [lindex $sink 0]
       $iterm disconnect
@@ -171,13 +166,7 @@ dict for {inst_name pins} $macro_pins {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
-  $buffer setLocation $buffer_x $pin_y
-  $buffer setPlacementStatus PLACED
-  set macro_clock [odb::dbNet_create $block clknet_macro_$index]
-  $macro_clock setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $macro_clock
+  set macro_clock [fxd_clock_buffer $buffer_master clkbuf_macro_$index clknet_macro_$index $buffer_x $pin_y $best]
   foreach pin $pins {
     [$macro findITerm [lindex $pin 0]] connect $macro_clock
   }

@@ -39,6 +39,20 @@ puts "Clock tree: [llength $::fxd_macro_clock_pins] macro clock pins taken off t
 # sinks and balances the whole gated tree, leaf buffers included, against the ungated one. Used when
 # FXD_GATE_LEAVES is 1; tried in side runs of the clock-tree stage (runs/r07-clock-tree-probes.rst), not yet in
 # the flow.
+# A clock buffer of the given master placed at (x, y) and driven from a net, driving a new clock net, which it
+# returns (used here, in cts_post.tcl, clock_feeds.tcl and clock_balance.tcl)
+proc fxd_clock_buffer {master inst_name net_name x y from} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $inst_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 # Split a set of sink pins into groups that each span at most the given half-perimeter, by halving the set
 # across its longer side (used here and in cts_post.tcl)
 proc fxd_split_sinks {sinks span limit} {
@@ -82,13 +96,7 @@ if {[info exists ::env(FXD_GATE_LEAVES)] && $::env(FXD_GATE_LEAVES) == 1} {
     foreach group $groups {
       set x [expr {round([tcl::mathfunc::double [expr [join [lmap sink $group {lindex $sink 1}] +]]] / [llength $group])}]
       set y [expr {round([tcl::mathfunc::double [expr [join [lmap sink $group {lindex $sink 2}] +]]] / [llength $group])}]
-      set buffer [odb::dbInst_create $block $leaf_master clkbuf_gleaf_$leaf_buffers]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set leaf [odb::dbNet_create $block clknet_gleaf_$leaf_buffers]
-      $leaf setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $leaf
+      set leaf [fxd_clock_buffer $leaf_master clkbuf_gleaf_$leaf_buffers clknet_gleaf_$leaf_buffers $x $y $net]
       foreach sink $group {
         set iterm [lindex $sink 0]
         $iterm disconnect
