@@ -1551,6 +1551,14 @@ module fxd_tb;
         send(frame(type_of("D"), q), 0);
       end
 
+      // In a well-formed beat the fourth lane's value is at most four bytes long, so the beat never fills its
+      // upper value bytes. A string16 there stores all 16 bytes of its window, and those zeros must reach the record.
+      note("short string16 values in the fourth lane");
+      for (int length = 1; length <= 4; length++)
+        send(framed_to(required, {text("2=a|3=b|"), field(7, letters(length))}, 15), 0);
+      send(framed_to(required, {text("2=a|3=b|"), field(9900, letters(1))}, 15), 0);
+      send(framed_to(required, text("2=a|3=b|4=c|9900=z|"), 15), 0);
+
       note("duplicate top-level fields within one beat, every pair of lanes");
       for (int first = 0; first < 4; first++)
         for (int second = first + 1; second < 4; second++) begin
