@@ -13,6 +13,17 @@ set ::balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set ::balance_tolerance 12.0
 set ::balance_corner slow
 
+# Placement parasitics at the tree; with FXD_BALANCE_ROUTED = 1, global-route parasitics, the changed clock nets
+# being routed again incrementally after each depth
+set ::balance_routed [expr {[info exists ::env(FXD_BALANCE_ROUTED)] && $::env(FXD_BALANCE_ROUTED) == 1}]
+proc fxd_balance_parasitics {} {
+  if {$::balance_routed} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # Is an instance a cell of the tree (buffer, inverter or clock gate), whose output drives the next net?
 proc fxd_balance_tree_cell {inst} {
   return [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]
@@ -127,7 +138,7 @@ set ::balance_chains 0
 set ::balance_buffers 0
 set root_net [[$block findBTerm clk_core] getNet]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+fxd_balance_parasitics
 fxd_balance_report "before" [fxd_balance_walk $root_net]
 
 # The delay of one buffer of a chain, at the slow corner with one buffer as its load; the second pass takes up
@@ -138,6 +149,9 @@ set nets [fxd_balance_walk $root_net]
 set depths [lsort -integer -decreasing -unique [lmap entry $nets {lindex $entry 1}]]
 foreach depth $depths {
   set changed 0
+  if {$::balance_routed} {
+    global_route -start_incremental
+  }
   foreach entry $nets {
     lassign $entry net net_depth
     if {$net_depth != $depth} {
@@ -166,8 +180,11 @@ foreach depth $depths {
       }
     }
   }
+  if {$::balance_routed} {
+    global_route -end_incremental
+  }
   if {$changed} {
-    estimate_parasitics -placement
+    fxd_balance_parasitics
   }
 }
 fxd_balance_report "after pass $pass, $::balance_chains chains of $::balance_buffers buffers" [fxd_balance_walk $root_net]

@@ -191,7 +191,35 @@ if {[info exists ::env(FXD_CLOCK_BALANCE)] && $::env(FXD_CLOCK_BALANCE) == 1} {
 
 source $::env(FXD_FLOW)/scan_reorder.tcl
 
-# The tree's trunk keeps the non-default rule that the tree builder gives its root nets
+# Keep the non-default rule on the trunk only. The tree builder gives one to the root net of every gated tree
+# too (412 of r06's 434), and the 64 gates of the displacement table stand within a few um of each other, so their
+# double-spaced nets left 308 of the 363 violations that detailed routing could not clear in r06, all in one
+# 10 um square. A gated tree's nets are short and need no extra spacing.
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set above $net
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver {}
+    foreach iterm [$above getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || [string match ICG* [[$driver getMaster] getName]] || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set above [[$driver findITerm A] getNet]
+  }
+  if {$driver ne {} && [string match ICG* [[$driver getMaster] getName]]} {
+    $net setNonDefaultRule NULL
+    incr stripped
+  }
+}
+puts "Clock tree: non-default rule taken off $stripped nets of the gated trees"
+
 set ndr_nets 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {

@@ -118,9 +118,36 @@ Detailed route
 ==============
 
 The router's passes left 57,984, 14,009, 11,956, 1,237 and, in the fifth pass, 455 violations at 90% (31, 45, 39,
-28 and over 17 minutes, 39.7 GB at most). The run was still in detailed routing when this record was written, and
-it was stopped there: r06 has no final database, no hand-off views and no sign-off run. Its global-route database
-(``5_1_grt.odb``) is the point to go on from.
+28 and over 17 minutes, 39.7 GB at most), and that first attempt was stopped there.
+
+The run was then resumed from its global-route database (``5_1_grt.odb``) with the same ten threads, and the
+router repeated the first attempt's passes exactly (45,084 violations after pass 0, 12,996 after pass 1). From the
+fifth pass on, each pass took about 28 minutes with under two cores busy, since a few workers with hard regions
+ran alone at the end of each batch:
+
+.. table:: Detailed route, resumed
+
+   ======  ============  ==========  ==============
+   pass    violations    minutes     CPU minutes
+   ======  ============  ==========  ==============
+   0       45,084        33          316
+   1       12,996        51          487
+   2       11,207        40          375
+   3       1,171         34          252
+   4       506           30          88
+   5       357           29          40
+   6       321           28          36
+   ======  ============  ==========  ==============
+
+After the fifth pass the violations were 363 in the router's own count: 128 of them ``eolKeepOut``, 116 metal
+spacing, 63 shorts and 30 end-of-line, on M2 to M5 (M2 and M3 hold 71% of them). The router had not converged when
+this record was last written, in its seventh pass; r06 still has no final database and no sign-off. The router's report after the fifth pass (``5_route_drc.rpt-5.rpt``) places them: 308 of the 363 lie in one
+10 um square, at x 10 to 20 um and y 70 to 80 um, between the nets of the register port's displacement table
+(``u_csr_core.g_displacement[N].entry_clk`` and the roots of their trees, ``clknet_0_u_csr_core...``). That table
+has 64 clock gates within a few um of each other, and the tree builder had given the root net of every gated tree a
+non-default rule of double spacing (412 of the 434 nets with the rule lie in gated trees). The clock-tree hook now
+takes the rule off every net below a clock gate and keeps it on the 22 nets of the trunk; it takes effect in the
+next run.
 
 Gates of r05 for comparison
 ===========================
