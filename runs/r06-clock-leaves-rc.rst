@@ -145,9 +145,10 @@ this record was last written, in its seventh pass; r06 still has no final databa
 10 um square, at x 10 to 20 um and y 70 to 80 um, between the nets of the register port's displacement table
 (``u_csr_core.g_displacement[N].entry_clk`` and the roots of their trees, ``clknet_0_u_csr_core...``). That table
 has 64 clock gates within a few um of each other, and the tree builder had given the root net of every gated tree a
-non-default rule of double spacing (412 of the 434 nets with the rule lie in gated trees). The clock-tree hook now
-takes the rule off every net below a clock gate and keeps it on the 22 nets of the trunk; it takes effect in the
-next run.
+non-default rule of double spacing (412 of the 434 nets with the rule lie in gated trees). Those double-spaced
+nets are the likely cause. The clock-tree hook now takes the rule off every net below a clock gate and keeps it on
+the 22 nets of the trunk; it takes effect in the next run. Whether that alone clears the square is not known yet,
+and the density of the table's cells there has not been read.
 
 Gates of r05 for comparison
 ===========================
