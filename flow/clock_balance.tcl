@@ -7,6 +7,8 @@
 # buffers in front of it, so that it arrives with the latest. A chain in front of a subtree delays all of it, so
 # the delay goes in at the highest point where it serves. Arrivals are timed again after each depth.
 
+source $::env(FXD_FLOW)/clock_procs.tcl
+
 set ::block [ord::get_db_block]
 set block $::block
 set ::balance_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]

@@ -7,6 +7,8 @@
 # lies more than the span from its net's driver gets its own chain of repeaters along an L from the driver to it,
 # no more than the span apart, so that no clock wire between two cells of the tree is long.
 
+source $::env(FXD_FLOW)/clock_procs.tcl
+
 set ::feed_block [ord::get_db_block]
 set ::feed_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::feed_span [expr {30 * [$::feed_block getDbUnitsPerMicron]}]

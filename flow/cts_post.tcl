@@ -39,7 +39,7 @@ proc fxd_driver_xy {net} {
   error "net [$net getName] has no driver"
 }
 
-# fxd_split_sinks, which splits a set of sink pins into groups of a given span, is defined in cts_pre.tcl
+# fxd_split_sinks and fxd_clock_buffer are in clock_procs.tcl, which cts_pre.tcl sources
 
 # Split the wide leaves of the gated trees. The tree builder clusters the sinks of a net only above 200 sinks, so
 # the gated nets, all smaller, end in branch buffers that drive up to 17 registers spread over as much as 150 um,

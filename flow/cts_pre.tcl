@@ -39,36 +39,8 @@ puts "Clock tree: [llength $::fxd_macro_clock_pins] macro clock pins taken off t
 # sinks and balances the whole gated tree, leaf buffers included, against the ungated one. Used when
 # FXD_GATE_LEAVES is 1; tried in side runs of the clock-tree stage (runs/r07-clock-tree-probes.rst), not yet in
 # the flow.
-# A clock buffer of the given master placed at (x, y) and driven from a net, driving a new clock net, which it
-# returns (used here, in cts_post.tcl, clock_feeds.tcl and clock_balance.tcl)
-proc fxd_clock_buffer {master inst_name net_name x y from} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $master $inst_name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $net_name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $from
-  [$buffer findITerm Y] connect $net
-  return $net
-}
+source $::env(FXD_FLOW)/clock_procs.tcl
 
-# Split a set of sink pins into groups that each span at most the given half-perimeter, by halving the set
-# across its longer side (used here and in cts_post.tcl)
-proc fxd_split_sinks {sinks span limit} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {($width + $height <= $span && [llength $sinks] <= $limit) || [llength $sinks] < 2} {
-    return [list $sinks]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -real -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [fxd_split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $limit] \
-    [fxd_split_sinks [lrange $sorted $half end] $span $limit]]
-}
 if {[info exists ::env(FXD_GATE_LEAVES)] && $::env(FXD_GATE_LEAVES) == 1} {
   set dbu [$block getDbUnitsPerMicron]
   set leaf_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]

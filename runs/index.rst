@@ -15,6 +15,6 @@ is the worst hold slack, and area is the standard-cell area with macros.
    r03   2026-12-22  detailed place     +51.0       0           n/a      n/a         n/a    55.9% utilization placed
    r04   2026-12-22  global route       -4.95 cts   -0.009      -89.5    0           n/a    14,778 hold buffers
    r05   2026-12-22  GDS, sign-off      -173.6      -3.67       -41.9    0           0      13,465 cells, 60.7% utilization
-   r06   2026-12-23  detailed route     +0.26 grt   0 grt       -114.3   0           455    9,741 hold buffers at the tree
+   r06   2026-12-23  detailed route     +0.26 grt   0 grt       -114.3   0           209    9,741 hold buffers at the tree
    r07   2026-12-23  clock tree, side   -82.40 cts  -0.55 cts   -78.8    0 (E)       n/a    seven side runs of the tree (E)
    ====  ==========  =================  ==========  ==========  =======  ==========  =====  ===============================

@@ -137,11 +137,13 @@ ran alone at the end of each batch:
    4       506           30          88
    5       357           29          40
    6       321           28          36
+   7       209 at 90%    over 28     not reported
    ======  ============  ==========  ==============
 
 After the fifth pass the violations were 363 in the router's own count: 128 of them ``eolKeepOut``, 116 metal
-spacing, 63 shorts and 30 end-of-line, on M2 to M5 (M2 and M3 hold 71% of them). The router had not converged when
-this record was last written, in its seventh pass; r06 still has no final database and no sign-off. The router's report after the fifth pass (``5_route_drc.rpt-5.rpt``) places them: 308 of the 363 lie in one
+spacing, 63 shorts and 30 end-of-line, on M2 to M5 (M2 and M3 hold 71% of them). At about 28 minutes a pass and
+a third fewer violations each time, the router would not have converged in the time left before this commit, so it
+was stopped in its eighth pass (pass 7, 209 violations at 90%); r06 still has no final database and no sign-off. The router's report after the fifth pass (``5_route_drc.rpt-5.rpt``) places them: 308 of the 363 lie in one
 10 um square, at x 10 to 20 um and y 70 to 80 um, between the nets of the register port's displacement table
 (``u_csr_core.g_displacement[N].entry_clk`` and the roots of their trees, ``clknet_0_u_csr_core...``). That table
 has 64 clock gates within a few um of each other, and the tree builder had given the root net of every gated tree a

@@ -12,8 +12,14 @@ and `shift`, slow and fast corners, extracted parasitics): SIGNOFF FAIL, with ga
 clocks and electrical missed. Every miss stands in `signoff/pending` with its figure and cause. Run r06
 (`runs/r06-clock-leaves-rc.rst`) carried the fixes that r05's reports called for (split clock leaves, wire RC
 fitted to extraction, state registers kept in their RTL encoding, buffered scan inputs, and the bench drive that
-made every gate-level run fail) through global routing with no overflow and setup met there, and was stopped in
-detailed routing; it has no sign-off yet. The figures below are r05's unless the table says otherwise.
+made every gate-level run fail) through global routing with no overflow and setup met there. Its detailed route,
+resumed from the global-route database, came down from 45,084 to 209 violations in eight passes but was not
+converging fast enough and was stopped, so r06 has no sign-off yet; 308 of the 363 violations left after its fifth pass lie in
+one 10 um square of the register port's displacement table, where every gated tree's root net was double-spaced. The seven side runs of
+r07 (`runs/r07-clock-tree-probes.rst`) tried leaf buffers ahead of the tree, tighter gate clusters, a bottom-up
+delay balance and buffered feeds: the balance halves the hold miss at the tree (-154.8 to -78.8 ps) but not at
+global route, where the leaf copies' long feeds read about 150 ps. The figures below are r05's unless the table
+says otherwise.
 
 The ECO revision `fxd_eco` (price required only for limit and stop-limit orders) exists as a specification
 section, an RTL patch (`eco/rtl.patch`), bench and model cases, and a script on the routed database
@@ -23,7 +29,9 @@ it has not been routed or signed off, and no hand-off views of it exist yet.
 
 RTL freeze is declared: the RTL is frozen from run r05 on. A change to the RTL after freeze needs a reason from a
 report, a review finding or a failing test, and names that reason (Funen-FXD decoder specification, section RTL
-freeze). The core outline is fixed at 242.784 x 151.200 um inside a die of 247.104 x 155.520 um.
+freeze). One such change has been made, after r06's synthesis: the last lane's close mask, a constant, is no longer
+registered, so that the rtl check can match the group contexts (design review CF-1). It changes no cycle of the
+block's behaviour and takes effect in the next run's netlist. The core outline is fixed at 242.784 x 151.200 um inside a die of 247.104 x 155.520 um.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -73,6 +81,7 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make reset-x-check` | a four-state Icarus simulation of the final netlist: no control output is unknown after reset (`scripts/reset_x_check`) |
 | `make netlist-bench` | the bench's workload run on the final netlist in Verilator with the kit's Verilog cell models, standing in for the sign-off command's gate-level runs (`scripts/netlist_bench`; `make netlist-bench-selftest` cuts one flop's input, where it must fail) |
 | `make measure` | the targets that the sign-off command does not give: utilization, SLVT share, clock skew and insertion delay at port registers and macros, latency and throughput from the bench, placed instances (`scripts/measure`, `build/measure/measure.csv`) |
+| `make cts-probe PROBE=NAME`, `make clock-arrivals PROBE=NAME` | a side run of the clock-tree stage on the base's placement in the flow variant NAME, with the hooks' switches on the command line (`FXD_GATE_LEAVES`, `FXD_CLOCK_FEEDS`, `FXD_CLOCK_BALANCE`, `FXD_CTS_NO_REPAIR`, `CTS_ARGS`), and the clock arrival under each gate of its database (`scripts/clock_arrivals.tcl`) |
 | `make selftests` | each of the project's own checks run once on a bad input, where it must fail |
 | `make check-placement`, `make check-floorplan` | the project's own checks of the placed database and the flow settings |
 
@@ -83,11 +92,11 @@ off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, K
 Verilog. `.ci/run` installs the Debian packages that the checks use.
 
 Open items are in `signoff/pending`, one row each with its figure and cause; `runs/r05-first-signoff.rst` gives the
-last whole sign-off and `runs/r06-clock-leaves-rc.rst` the run after it. No row is now listed as the command's
-fault: the gate-level failures were the bench's. Not yet done: a routed and signed-off r06, the balance of the gated
-clock trees against each other (the split leaves moved the skew one level up), the detailed route of both ECO
-stages, the ECO revision's sign-off and hand-off, the scan flush's capture, and the reset check with each reset
-alone.
+last whole sign-off, `runs/r06-clock-leaves-rc.rst` the run after it and `runs/r07-clock-tree-probes.rst` the side
+runs of the clock tree. No row is now listed as the command's fault: the gate-level failures were the bench's. Not
+yet done: a routed and signed-off base design, a tree whose balance holds on routed clock nets, the detailed route
+of both ECO stages, the ECO revision's sign-off and hand-off, release 1.0, the scan flush's capture, and the reset
+check with each reset alone.
 
 The mutation check passes (28 of 30 mutants caught over all modules, 18 of 20 in control logic). Of the mutants it
 draws, four survive, and no test catches them, for these reasons:
