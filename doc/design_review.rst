@@ -118,7 +118,7 @@ Each change to the RTL after freeze, with the report that called for it and the 
    CF-1   medium    Sign-off rtl check on r06's clock-tree        The last lane's close mask, which the stack    ``groups``,
                     database: 1,536 registers unmatched. The      gives as all ones, passes to the contexts      ``workload``,
                     group contexts read the last lane's close     unregistered. No cycle of behaviour changes:   sign-off rtl
-                    mask from 48 registers of a constant, which   the contexts read the mask only in the cycle   check of the next
-                    synthesis drops, so the netlist has no        after the close, when the register held the    run
-                    counterpart for them.                         same all-ones value.
+                    mask from 48 registers of a constant, which   the contexts read the mask only in the cycle   check on r06's
+                    synthesis drops, so the netlist has no        after the close, when the register held the    clock-tree
+                    counterpart for them.                         same all-ones value.                           database
    =====  ========  ============================================  =============================================  ==================

@@ -404,7 +404,8 @@ One change has been made after freeze. The last lane's close mask is passed to t
 since the stack gives it as all ones (a level opened in a beat's last field has no later field in that beat).
 Synthesis had dropped its 48 registers as a constant, so the final netlist lacked registers that the RTL held, and
 the sign-off rtl check could not match the 1,536 context registers behind them. The change alters no cycle of the
-block's behaviour; it is listed in the design review (section Changes after freeze).
+block's behaviour; it is listed in the design review (section Changes after freeze). With it, the rtl check passes on
+the clock-tree database of run r06.
 
 ECO revision
 ============
