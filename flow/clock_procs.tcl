@@ -4,7 +4,20 @@
 # returns
 proc fxd_clock_buffer {master inst_name net_name x y from} {
   set block [ord::get_db_block]
+
+  # Take the next free suffix when a name is taken, as on a database that an earlier pass already changed
+  set suffix 0
+  set base_inst $inst_name
+  set base_net $net_name
+  while {[$block findInst $inst_name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+    incr suffix
+    set inst_name ${base_inst}_$suffix
+    set net_name ${base_net}_$suffix
+  }
   set buffer [odb::dbInst_create $block $master $inst_name]
+  if {$buffer eq "NULL"} {
+    error "cannot create clock buffer $inst_name of [$master getName]"
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $net_name]
