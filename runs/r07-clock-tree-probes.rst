@@ -88,8 +88,10 @@ global-route parasitics (``report_checks -path_delay min -corner fast`` on ``5_1
 ``u_tokenizer.u_align.g_output[3].field_q[141]`` (SI), launched at 356.6 ps and captured at 558.9 ps. Of the
 capture clock, 157.3 ps lies in one hop, from the branch buffer ``clkbuf_4_0_0`` of the gate's tree to the balance
 buffer ``clkbal_1499``, which stands beside the leaf copy ``clkbuf_split_839`` at the far end of the copy's feed.
-With placement parasitics the balance had read that copy as early and delayed it further. So the balance, made with
-placement parasitics, did not hold once the clock nets were routed, and the cause is the same unbuffered feed of
+With placement parasitics the balance had read that copy as early and delayed it further. On the same database the
+balance's own report reads the clock pins' arrivals at 649.0 to 707.1 ps with placement parasitics and at 642.6 to
+865.4 ps with global-route parasitics. So the balance, made with placement parasitics, did not hold once the clock
+nets were routed, and the cause is the same unbuffered feed of
 the leaf copies that r06's record found: a feed of up to 100 um on the lower layers reads about 150 ps on global
 routes and much less on the placement estimate.
 
