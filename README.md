@@ -15,7 +15,8 @@ fitted to extraction, state registers kept in their RTL encoding, buffered scan 
 made every gate-level run fail) through global routing with no overflow and setup met there. Its detailed route,
 resumed from the global-route database, came down from 45,084 to 209 violations in eight passes but was not
 converging fast enough and was stopped, so r06 has no sign-off yet; 308 of the 363 violations left after its fifth pass lie in
-one 10 um square of the register port's displacement table, where every gated tree's root net was double-spaced. The seven side runs of
+one 10 um square of the register port's displacement table, where every gated tree's root net was double-spaced
+(the clock hook now keeps that rule on the trunk only). The seven side runs of
 r07 (`runs/r07-clock-tree-probes.rst`) tried leaf buffers ahead of the tree, tighter gate clusters, a bottom-up
 delay balance and buffered feeds: the balance halves the hold miss at the tree (-154.8 to -78.8 ps) but not at
 global route, where the leaf copies' long feeds read about 150 ps. The figures below are r05's unless the table
@@ -86,7 +87,7 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make selftests` | each of the project's own checks run once on a bad input, where it must fail |
 | `make check-placement`, `make check-floorplan` | the project's own checks of the placed database and the flow settings |
 
-`make ci` took 24 minutes in CI at the last landing and 32 minutes on a clone of this repository beside a full flow run. In run r05 at `NUM_CORES` = 12, the flow stages of `make signoff` took 3 hours 13 minutes (two hours of it detailed routing), the sign-off run 14 minutes and the own checks 10; the run was restarted once after the views, with every flow stage kept.
+`make ci` took 25 minutes in CI at the last landing and 27 minutes on a clone of this repository beside side runs of the flow. In run r05 at `NUM_CORES` = 12, the flow stages of `make signoff` took 3 hours 13 minutes (two hours of it detailed routing), the sign-off run 14 minutes and the own checks 10; the run was restarted once after the views, with every flow stage kept.
 
 The project needs the machine's tools: `signoff` (the project's sign-off; only its SIGNOFF PASS signs the design
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
