@@ -95,6 +95,31 @@ nets were routed, and the cause is the same unbuffered feed of
 the leaf copies that r06's record found: a feed of up to 100 um on the lower layers reads about 150 ps on global
 routes and much less on the placement estimate.
 
+Balance on global-route parasitics (E, routed)
+==============================================
+
+The balance can also run on global-route parasitics (``FXD_BALANCE_ROUTED=1``), routing the changed clock nets
+again incrementally after each depth. Run on E's global-route database without repair
+(``scripts/clock_balance_routed_probe.tcl``, in an ORFS ``run`` session of variant ``ctsE``), it added 1,066 chains
+of 1,894 buffers in two passes, in about 17 minutes after a 5-minute global route, on six threads:
+
+.. table:: E's global-route database, before any repair, global-route parasitics
+
+   ==============================  ================  ================
+   figure                          before balance    after balance
+   ==============================  ================  ================
+   arrival range, slow (ps)        642.6 to 865.4    802.8 to 933.5
+   hold WNS, fast (ps)             -122.7            -48.0
+   hold WNS, slow (ps)             -134.6            -57.8
+   setup WNS, slow (ps)            -554.3            -539.5
+   setup TNS, slow (ns)            -23.55            -25.77
+   ==============================  ================  ================
+
+The worst hold endpoints after it are a descriptor macro's write data (-48.0 ps) and scan inputs of the lanes,
+which the repair can mend. The range stays at 130 ps because the two passes did not reach the latest copies'
+arrival everywhere; the chains were not legalized and the database was not taken through repair or detailed
+routing, so this is the tree alone.
+
 Buffered feeds (G)
 ==================
 
@@ -115,7 +140,8 @@ The flow keeps the tree of r06 (A) for now. For the next run:
   while keeping the trees under the gates at their depth), since repeaters added afterwards put the latency in
   cell delay that scales differently from the wires between corners.
 - Balance where the clock wires are known: with global-route parasitics in the global-route stage, before its
-  repair, and not only at the tree.
+  repair (the side run above took hold from -122.7 to -48.0 ps before repair), then legalize the chains and route
+  again.
 - Mend the remaining scan shift hold misses (most of the worst ones are SI pins) by delay in front of the SI pin
   alone, which no functional path shares.
 

@@ -19,7 +19,8 @@ one 10 um square of the register port's displacement table, where every gated tr
 (the clock hook now keeps that rule on the trunk only). The seven side runs of
 r07 (`runs/r07-clock-tree-probes.rst`) tried leaf buffers ahead of the tree, tighter gate clusters, a bottom-up
 delay balance and buffered feeds: the balance halves the hold miss at the tree (-154.8 to -78.8 ps) but not at
-global route, where the leaf copies' long feeds read about 150 ps. The figures below are r05's unless the table
+global route, where the leaf copies' long feeds read about 150 ps; run again on global-route parasitics, it took
+the hold miss there from -122.7 to -48.0 ps before any repair. The figures below are r05's unless the table
 says otherwise.
 
 The ECO revision `fxd_eco` (price required only for limit and stop-limit orders) exists as a specification
