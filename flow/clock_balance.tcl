@@ -17,7 +17,10 @@ set ::balance_corner slow
 
 # Placement parasitics at the tree; with FXD_BALANCE_ROUTED = 1, global-route parasitics, the changed clock nets
 # being routed again incrementally after each depth
-set ::balance_routed [expr {[info exists ::env(FXD_BALANCE_ROUTED)] && $::env(FXD_BALANCE_ROUTED) == 1}]
+# The global-route hook (flow/route_global.tcl) sets ::balance_routed to 1 before it sources this file.
+if {![info exists ::balance_routed]} {
+  set ::balance_routed [expr {[info exists ::env(FXD_BALANCE_ROUTED)] && $::env(FXD_BALANCE_ROUTED) == 1}]
+}
 proc fxd_balance_parasitics {} {
   if {$::balance_routed} {
     estimate_parasitics -global_routing

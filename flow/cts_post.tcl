@@ -183,8 +183,8 @@ if {[info exists ::env(FXD_CLOCK_FEEDS)] && $::env(FXD_CLOCK_FEEDS) == 1} {
   source $::env(FXD_FLOW)/clock_feeds.tcl
 }
 
-# Balance the arrivals bottom up with delay chains (flow/clock_balance.tcl), when FXD_CLOCK_BALANCE is 1. Tried
-# in side runs of the clock-tree stage (runs/r07-clock-tree-probes.rst); the flow does not use it yet.
+# Balance the arrivals bottom up with delay chains (flow/clock_balance.tcl), when FXD_CLOCK_BALANCE is 1, as the
+# flow sets it (side run E of runs/r07-clock-tree-probes.rst). The global-route hook balances again on routes.
 if {[info exists ::env(FXD_CLOCK_BALANCE)] && $::env(FXD_CLOCK_BALANCE) == 1} {
   source $::env(FXD_FLOW)/clock_balance.tcl
 }
