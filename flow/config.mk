@@ -74,10 +74,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FXD_FLOW)/route_global.tcl
 export POST_CTS_TCL = $(FXD_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# Balance the tree bottom up with delay chains at the tree (placement parasitics), and again before global routing
-# on global-route parasitics (runs/r07-clock-tree-probes.rst, side runs E and E routed)
+# Balance the tree bottom up with delay chains at the tree, on placement parasitics (runs/r07-clock-tree-probes.rst,
+# side run E)
 export FXD_CLOCK_BALANCE = 1
-export FXD_ROUTE_BALANCE = 1
 
 # Routing
 export MIN_ROUTING_LAYER = M2
