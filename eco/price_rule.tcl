@@ -631,6 +631,22 @@ foreach net [$block getNets] {
     lappend reroute $net
   }
 }
+# The nets of the cells beside the new ones, which may have lost a pin's access point (flow/eco_procs.tcl)
+source $::env(FXD_FLOW)/eco_procs.tcl
+set rerouted [dict create]
+foreach net $reroute {
+  dict set rerouted [$net getName] 1
+}
+set neighbours [fxd_eco_neighbour_nets $block $new_insts \
+  [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]]
+set added 0
+dict for {name net} $neighbours {
+  if {![dict exists $rerouted $name]} {
+    lappend reroute $net
+    incr added
+  }
+}
+puts "ECO: $added nets of the cells beside the new ones routed again too"
 set channel [open $out/price_rule_reroute.txt w]
 foreach net $reroute {
   puts $channel [$net getName]

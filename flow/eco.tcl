@@ -178,6 +178,18 @@ foreach net [$block getNets] {
     dict set reroute $name $net
   }
 }
+# The nets of the cells beside each new, resized or moved one, which may have lost a pin's access point
+source $::env(FXD_FLOW)/eco_procs.tcl
+set neighbours [fxd_eco_neighbour_nets $block [lmap name [dict keys $changed] {$block findInst $name}] \
+  [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]]
+set added 0
+dict for {name net} $neighbours {
+  if {![dict exists $reroute $name]} {
+    dict set reroute $name $net
+    incr added
+  }
+}
+puts "ECO: $added nets of the cells beside the changed ones routed again too"
 fxd_eco_step "legalization"
 
 # Route the changed nets globally. The wires in place count as used tracks, so a gcell that they fill overflows by
