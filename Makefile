@@ -39,15 +39,16 @@ final:
 	$(ORFS) finish
 	$(FLOW_STAMP) save
 
-# Timing ECO on the routed database: repair with extracted parasitics, reroute the changed nets, then the flow's
-# final report and GDS steps, in the flow variant eco
+# Timing ECO on the routed database: repair with extracted parasitics, then the flow's final report and GDS steps,
+# in the flow variant eco. The detailed router runs out of memory when it starts from the routed wires, so the
+# stage routes every net again on its guides (FXD_ECO_REROUTE_ALL = 1, runs/r08-balanced-tree.rst).
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/fxd/$(ECO_VARIANT)
 
 eco: final
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		FXD_ECO_FROM=$(FLOW_RESULTS)
+		FXD_ECO_FROM=$(FLOW_RESULTS) FXD_ECO_REROUTE_ALL=1
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Hand-off views of each revision, in a folder of its own and with the revision's name on every file: GDS, DEF,

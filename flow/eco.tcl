@@ -198,6 +198,21 @@ fxd_eco_step "legalization"
 # run between -start_incremental and here, since it marks every net dirty and this step then strips every wire.
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $reports/congestion_eco.rpt
 
+# With FXD_ECO_REROUTE_ALL = 1, every signal wire is stripped and the whole design is routed again on its guides
+# (the changed nets' new ones, the others' from the flow's global route). From the routed database, the detailed
+# router's memory grew with its progress whether the kept nets' guides were cleared or not, and at 20% of its
+# first pass it held 25 to 34 GB (runs/r08-balanced-tree.rst), where the flow's own route from scratch needed
+# 36.7 GB at most; so on this machine the ECO routes all nets again.
+set reroute_all [expr {[info exists ::env(FXD_ECO_REROUTE_ALL)] && $::env(FXD_ECO_REROUTE_ALL) == 1}]
+if {$reroute_all} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+      dict set reroute [$net getName] $net
+    }
+  }
+  puts "ECO: every routed signal net is routed again ([dict size $reroute] nets)"
+}
+
 # Strip any wire left on the changed nets
 dict for {name net} $reroute {
   set wire [$net getWire]
@@ -220,7 +235,9 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     dict set lengths $name [$wire getLength]
-    $net clearGuides
+    if {![info exists ::env(FXD_ECO_KEEP_GUIDES)] || $::env(FXD_ECO_KEEP_GUIDES) != 1} {
+      $net clearGuides
+    }
     continue
   }
   if {[dict exists $nets_before $name] && [lindex [dict get $nets_before $name] 1]} {
@@ -242,7 +259,7 @@ puts $report $summary
 fxd_eco_step "global route"
 
 # Stop if the wires were stripped wholesale, as a pin_access inside the incremental global route does
-if {$to_route > [llength [$block getNets]] / 10} {
+if {!$reroute_all && $to_route > [llength [$block getNets]] / 10} {
   close $report
   error "ECO: $to_route nets to route, more than a tenth of the design"
 }

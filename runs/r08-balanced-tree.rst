@@ -59,6 +59,8 @@ r08 flow
    synthesis to placement      23 min       as r06, with CF-1
    clock tree and its hook     14 min       see below
    global route and repair     21 min       0 overflow; see below
+   detailed route              69 min       0 violations after 17 passes, 36.7 GB at most
+   fillers, final report, GDS  5 min        extraction with the platform's RC rules, GDS merged by KLayout
    ==========================  ===========  ==================================================================
 
 Clock tree
@@ -107,3 +109,50 @@ leaf copies that the hook's leaf split hangs on the branch above each wide leaf,
 copy ``clkbuf_split_133`` takes 270.2 ps at the fast corner. That unbuffered branch is the cause left in the
 tree: the split keeps every register at its depth, but the branch above it now spans the gate's registers. Why
 the stage's own session read hold 36 ps better was not found.
+
+Detailed route
+--------------
+
+The router's passes left 49,482, 9,953, 8,271, 761, 200, 79, 64, 53, 35, 34, 19, 6, 2, 2, 1, 1 and 0 violations.
+The first two passes took 16 and 17 minutes, the third 12, the fourth 7 and every later one under 2 minutes; the
+run took 69 minutes and 36.7 GB at most. r06, with the non-default rule on the 412 gated root nets, had stood at
+209 violations after eight passes of up to 51 minutes each. The trunk-only rule is the one change of the router's
+input between the two runs besides the tree's own cells, so it is the likely cause of the difference.
+
+Sign-off
+========
+
+``signoff run signoff/fxd.toml --record`` (signoff 1.6d) on r08's final database took 14.5 minutes: SIGNOFF FAIL,
+with 21 checks passed and slack, clocks and electrical missed. gatesim, rtl, power and ir, which had failed in
+r05, pass; the command flagged their pending rows (and those of pulse width, port skew and the scan port buffers)
+as having nothing left under them, and the rows were removed.
+
+.. table:: Sign-off of r08 against r05
+
+   ==============================  ==============================  ==============================
+   figure                          r05                             r08
+   ==============================  ==============================  ==============================
+   setup WNS, func, SS             -173.6 ps, 106 endpoints        -86.2 ps, 24 endpoints
+   setup TNS, func, SS             -3.67 ns                        -0.87 ns
+   hold WNS, FF                    -41.9 ps, 45 endpoints          -59.0 ps, 69 endpoints
+   hold WNS, TT and SS             -13.9 ps at TT                  -51.3 ps at TT, -36.3 ps at SS
+   min pulse width                 -132.5 ps                       passes
+   clock slew at registers, TT     677 ps, 692 pins over 60 ps     313.3 ps, 277 pins over
+   electrical slew, SS             688 ps, 364 pins over 320 ps    546 ps, 102 pins over
+   port-register skew, clk_core    76.9 ps against 58.8 ps         55.0 ps (sign-off), 37.4 ps slow (measure)
+   gate-level bench                every run failed                passes (24 of 25 items, the 25th the pending row)
+   rtl proof                       2,229 registers unmatched       passes (27 of 43,615 points on random cycles)
+   power on the workload           not measured                    81.49 mW (57.95 mW of it the macros' estimate)
+   static IR drop                  not measured                    2.85% (19.9 mV), within 3%
+   DRC, LVS, routing               pass                            pass
+   utilization                     60.69%                          61.63%
+   wire length                     970,458 um                      923,237 um
+   ==============================  ==============================  ==============================
+
+The worst setup paths run from ``u_tokenizer.u_align.g_output[1]`` to the address pins of lane 1's dictionary, as
+the global-route database read in a session of its own had shown (-88.3 ps there). The worst hold path ends at the
+scan input of ``u_tokenizer.u_align.carry_tag_q[7]``, launched from ``g_output[2].field_q[152]``; the other four
+paths of the fast corner's hold report end at field registers of ``g_output[1]`` (-38.0 to -34.0 ps). The other
+64 failing endpoints at FF were not read one by one. The slew misses are the inputs of the leaf
+copies ``clkbuf_split_133`` to ``clkbuf_split_140`` and ``clkbuf_split_230`` and ``231`` (about 545 ps) and the
+registers that they drive: the branch nets above them, unbuffered, span the registers of one gate.

@@ -5,15 +5,16 @@ fxd,bench_latency_cycles,12
 fxd,bench_payload_gbps,103.92
 fxd,bench_traffic_end_ns,33226.1
 fxd,bench_traffic_start_ns,27897.7
-fxd,cell_area_um2,13465
+fxd,cell_area_um2,13810.9
 fxd,core_area_um2,36708.9
 fxd,die_area_um2,38429.6
 fxd,excepted_endpoints,336
 fxd,exceptions,10
-fxd,hold_slack_ns,-0.041905
+fxd,hold_slack_ns,-0.059014
 fxd,max_delays_ns,11.176
 fxd,period_ns,1.176
-fxd,setup_slack_ns,-0.173623
-fxd,synth_cells,81560
-fxd,timed_endpoints,59178
-fxd,wire_length_um,970458
+fxd,power_mw,81.491
+fxd,setup_slack_ns,-0.086167
+fxd,synth_cells,81982
+fxd,timed_endpoints,59166
+fxd,wire_length_um,923237

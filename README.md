@@ -7,56 +7,64 @@ with ten SRAM macros: four dictionary copies, the group descriptors, the message
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The last whole sign-off is that of run r05 (`make signoff`, both modes `func`
-and `shift`, slow and fast corners, extracted parasitics): SIGNOFF FAIL, with gatesim, rtl, power, ir, slack,
-clocks and electrical missed. Every miss stands in `signoff/pending` with its figure and cause. Run r06
-(`runs/r06-clock-leaves-rc.rst`) carried the fixes that r05's reports called for (split clock leaves, wire RC
-fitted to extraction, state registers kept in their RTL encoding, buffered scan inputs, and the bench drive that
-made every gate-level run fail) through global routing with no overflow and setup met there. Its detailed route,
-resumed from the global-route database, came down from 45,084 to 209 violations in eight passes but was not
-converging fast enough and was stopped, so r06 has no sign-off yet; 308 of the 363 violations left after its fifth pass lie in
-one 10 um square of the register port's displacement table, where every gated tree's root net was double-spaced
-(the clock hook now keeps that rule on the trunk only). The seven side runs of
-r07 (`runs/r07-clock-tree-probes.rst`) tried leaf buffers ahead of the tree, tighter gate clusters, a bottom-up
-delay balance and buffered feeds: the balance halves the hold miss at the tree (-154.8 to -78.8 ps) but not at
-global route, where the leaf copies' long feeds read about 150 ps; run again on global-route parasitics, it took
-the hold miss there from -122.7 to -48.0 ps before any repair. The figures below are r05's unless the table
-says otherwise.
+The design is **not signed off**. The last whole sign-off is that of run r08 (`runs/r08-balanced-tree.rst`;
+`signoff run signoff/fxd.toml --record` on its final database, both modes `func` and `shift`, slow, typical and
+fast corners, extracted parasitics): SIGNOFF FAIL, with 21 checks passed and three missed, each standing in
+`signoff/pending` with its figure and cause:
+
+- slack: setup -86.2 ps at SS (24 endpoints, the dictionary address pins of lane 1), hold -59.0 ps at FF (69
+  endpoints, scan and data inputs of the tokenizer's alignment registers);
+- clocks: clock slew 313.3 ps against 60 ps at TT, 277 of 13,913 clock pins;
+- electrical: slew 546 ps against 320 ps at SS, 102 pins.
+
+The slew misses and most of the hold miss have one cause: the clock hook's leaf split hangs the copies of a wide
+leaf buffer on the branch net above it, unbuffered, and those branch nets span a whole gate's registers (270 ps on
+one hop at FF). gatesim, rtl, power (81.5 mW on the workload) and IR drop (2.85%), which failed in r05, pass, and
+DRC, LVS and routing pass. r08 carried the trunk-only clock rule, with which detailed routing converged to 0
+violations in 69 minutes (r06 had stood at 209 after eight passes), the bottom-up clock balance, and the RTL change
+after freeze CF-1.
+
+The timing ECO on r08's routed database (`make eco`) reached setup -3.6 ps and hold +4.5 ps before routing, but the
+detailed router, started from the routed wires, ran out of the machine's 47 GB at 20% of its first pass, with the
+kept nets' guides cleared and with them kept. The stage now routes every net again on its guides; its result is
+given in the runs record when it exists.
 
 The ECO revision `fxd_eco` (price required only for limit and stop-limit orders) exists as a specification
 section, an RTL patch (`eco/rtl.patch`), bench and model cases, and a script on the routed database
 (`eco/price_rule.tcl`). Its sources and bench pass the sign-off function checks in CI. On r05's routed database
-the script adds 90 cells (3 flops) and moves or resizes none, and its netlist is proved equal to the patched RTL;
-it has not been routed or signed off, and no hand-off views of it exist yet.
+the script adds 90 cells (3 flops) and moves or resizes none, and its netlist is proved equal to the patched RTL.
+Its routing of the 257 changed nets was stopped at 25% of the router's first pass for memory (28.7 GB beside
+another run). It has not been routed or signed off, and no hand-off views of it exist yet.
 
 RTL freeze is declared: the RTL is frozen from run r05 on. A change to the RTL after freeze needs a reason from a
 report, a review finding or a failing test, and names that reason (Funen-FXD decoder specification, section RTL
 freeze). One such change has been made, after r06's synthesis: the last lane's close mask, a constant, is no longer
 registered, so that the rtl check can match the group contexts (design review CF-1). It changes no cycle of the
-block's behaviour. Against it, the rtl check passes on r06's clock-tree database (7 of 7 items, in a side
-configuration that points the sign-off at that database), where the frozen RTL had left 1,536 registers unmatched. The core outline is fixed at 242.784 x 151.200 um inside a die of 247.104 x 155.520 um.
+block's behaviour. With it, the rtl check passes on r08's final netlist (27 of 43,615 compare points rest on random
+cycles, as the command notes). The core outline is fixed at 242.784 x 151.200 um inside a die of 247.104 x 155.520 um.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | -173.6 ps, 106 endpoints (extracted); -58.1 ps at global route | r05 |
-| core clock at global route, fitted wire RC | setup slack >= 0 | +0.26 ps after repair (from -388.1 ps) | r06 |
-| hold, every mode and corner | slack >= 0 | -41.9 ps (shift, FF), -38.6 ps (func, FF), 45 endpoints | r05 |
-| clock slew at registers | <= 60 ps | 677 ps, 692 of 13,916 pins over | r05 |
-| port-register skew, clk_core | within 58.8 ps of the mean | 76.9 ps (slow), 66.6 ps (fast) | r05 |
-| ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r05, bench `workload` on the RTL |
-| latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r05, bench `workload` on the RTL |
-| bench on the final netlist | passes | every run failed on r05's final netlist because of the bench's ingress drive (`tests/cases/gatesim_scan_flop`); after the fix all 24 runs pass on r05's scan-swapped netlist | r05, side run |
-| starting utilization | 53% | 53.17% | r05 |
-| final utilization | recorded | 60.69% | r05 |
-| outline | about 1.6:1 | core 242.784 x 151.200 um (1.61:1), die 247.104 x 155.520 um | r05 |
-| SLVT share of cells | <= 28% | 8.03% | r05 |
-| placed instances | about 50,000 | 96,629 (96,619 cells and 10 macros) | r05 |
-| signal routing layers | M1 to M7 | M2 to M7; 0 DRC violations after detailed route | r05 |
-| DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r05 |
-| static IR drop per rail | <= 3% | not measured: the workload fails on the final netlist | r05 |
-| coverage | >= 90% of lines and branches | 100% of lines, 100% of branches (in CI) | r05 |
+| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | -86.2 ps, 24 endpoints, TNS -0.87 ns (extracted); +0.001 ps at global route in the stage's session | r08 |
+| hold, every mode and corner | slack >= 0 | -59.0 ps at FF (69 endpoints), -51.3 ps at TT, -36.3 ps at SS | r08 |
+| clock slew at registers | <= 60 ps | 313.3 ps at TT, 277 of 13,913 pins over | r08 |
+| electrical slew | <= 320 ps | 546 ps at SS, 102 pins over | r08 |
+| port-register skew, clk_core | within 58.8 ps of the mean | 37.4 ps (slow), 26.3 ps (fast) by `make measure`; sign-off's port skew check passes | r08 |
+| ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r08, bench `workload` on the RTL |
+| latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r08, bench `workload` on the RTL |
+| bench on the final netlist | passes | sign-off's gate-level runs pass; `make netlist-bench` passes | r08 |
+| power on the workload | recorded | 81.49 mW, 57.95 mW of it the macros' Liberty estimate | r08 |
+| static IR drop per rail | <= 3% | 2.85% (19.9 mV) | r08 |
+| starting utilization | 53% | 53.33% | r08 |
+| final utilization | recorded | 61.63% | r08 |
+| outline | about 1.6:1 | core 242.784 x 151.200 um (1.61:1), die 247.104 x 155.520 um | r08 |
+| SLVT share of cells | <= 28% | 7.39% | r08 |
+| placed instances | about 50,000 | 99,788 (99,778 cells and 10 macros) | r08 |
+| signal routing layers | M1 to M7 | M2 to M7; 0 violations after detailed route | r08 |
+| DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r08 |
+| coverage | >= 90% of lines and branches | 100% of lines, 100% of branches | r08 |
 
-The picture shows the routed design of r05, cells coloured by unit (blue ingress and tokenizer, green lanes, red
+The picture shows the routed design of r08, cells coloured by unit (blue ingress and tokenizer, green lanes, red
 group engine, orange decision, record builder and egress, purple register port, grey cells that synthesis renamed)
 and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 
@@ -67,9 +75,9 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make ci` | the test command: sign-off of the sources and bench (lock, design, bench, coverage, mutants), the flow through global placement with its checks, the self-tests of the project's own checks, and the early sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | flow stages (ORFS in `build/flow/`, `NUM_CORES` = 4 by default) |
 | `make final` | every stage to the final database and GDS; a stage whose inputs are unchanged in content is kept (`scripts/flow_stamp`) |
-| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`), written to the flow variant `eco`: repair with extracted parasitics, then only the changed nets routed again; its detailed route has not been run yet |
+| `make eco` | the timing ECO on the routed database (`flow/eco.tcl`), written to the flow variant `eco`: repair with extracted parasitics, then every net routed again on its guides, since the router ran out of memory when it started from the routed wires |
 | `make eco-rtl` | the ECO revision's RTL: a copy of `rtl/` with `eco/rtl.patch` applied, in `build/eco/rtl` |
-| `make eco-function`, `make eco-final` | the functional ECO (`eco/price_rule.tcl`) on the base's final database, in the flow variant `fxd_eco`: placed only, or routed and taken to the final views; the routed form has not been run yet |
+| `make eco-function`, `make eco-final` | the functional ECO (`eco/price_rule.tcl`) on the base's final database, in the flow variant `fxd_eco`: placed only, or routed and taken to the final views; the routed form stopped for memory at 25% of the router's first pass on r05's database |
 | `make eco-synth` | the ECO revision's RTL synthesized as the flow does, for the equivalence proof of the ECO netlist |
 | `make eco-count` | what the functional ECO changed against the base database (`scripts/eco_count`; `make eco-count-selftest` must fail on two defects) |
 | `make rc-correlation` | per-layer wire RC fitted to the sign-off extraction of the routed database, against the flow's values (`scripts/rc_correlation`; `make rc-correlation-selftest` must fail on a truncated SPEF) |
@@ -88,18 +96,21 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make selftests` | each of the project's own checks run once on a bad input, where it must fail |
 | `make check-placement`, `make check-floorplan` | the project's own checks of the placed database and the flow settings |
 
-`make ci` took 25 minutes in CI at the last landing and 27 minutes on a clone of this repository beside side runs of the flow. In run r05 at `NUM_CORES` = 12, the flow stages of `make signoff` took 3 hours 13 minutes (two hours of it detailed routing), the sign-off run 14 minutes and the own checks 10; the run was restarted once after the views, with every flow stage kept.
+`make ci` took 24 minutes in CI at the last landing and about 26 minutes on a clone of this repository with an
+empty HOME beside run r08. In run r08 at `NUM_CORES` = 10, the flow stages took 2 hours 52 minutes from synthesis
+to GDS (69 minutes of it detailed routing), and the sign-off run 14.5 minutes.
 
 The project needs the machine's tools: `signoff` (the project's sign-off; only its SIGNOFF PASS signs the design
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
 Verilog. `.ci/run` installs the Debian packages that the checks use.
 
-Open items are in `signoff/pending`, one row each with its figure and cause; `runs/r05-first-signoff.rst` gives the
-last whole sign-off, `runs/r06-clock-leaves-rc.rst` the run after it and `runs/r07-clock-tree-probes.rst` the side
-runs of the clock tree. No row is now listed as the command's fault: the gate-level failures were the bench's. Not
-yet done: a routed and signed-off base design, a tree whose balance holds on routed clock nets, the detailed route
-of both ECO stages, the ECO revision's sign-off and hand-off, release 1.0, the scan flush's capture, and the reset
-check with each reset alone.
+Open items are in `signoff/pending`, one row each with its figure and cause; `runs/r08-balanced-tree.rst` gives the
+last whole sign-off, `runs/r05-first-signoff.rst` the first, and `runs/r06-clock-leaves-rc.rst` and
+`runs/r07-clock-tree-probes.rst` the runs between. No row is listed as the command's fault. Not yet done: the
+fix of the leaf split's branch nets (a buffered feed for the leaf copies) and of the dictionary address path
+(a register stage on the lane side or a floorplan change), a timing ECO that routes on this machine, the
+routed ECO revision, its sign-off and hand-off, release 1.0, the scan flush's capture, and the reset check with
+each reset alone.
 
 The mutation check passes (28 of 30 mutants caught over all modules, 18 of 20 in control logic). Of the mutants it
 draws, four survive, and no test catches them, for these reasons:
