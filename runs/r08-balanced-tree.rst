@@ -156,3 +156,41 @@ paths of the fast corner's hold report end at field registers of ``g_output[1]``
 64 failing endpoints at FF were not read one by one. The slew misses are the inputs of the leaf
 copies ``clkbuf_split_133`` to ``clkbuf_split_140`` and ``clkbuf_split_230`` and ``231`` (about 545 ps) and the
 registers that they drive: the branch nets above them, unbuffered, span the registers of one gate.
+
+The command's lines are in ``runs/r08-signoff-excerpt.txt``. On the same final netlist the project's own checks
+passed: ``make measure`` (17 rows, none failed; with the bench log of this sign-off run), ``make scan-flush``,
+``make reset-x-check`` and ``make netlist-bench`` (the workload on the final netlist with the kit's cell models).
+
+Timing ECO on the routed database
+=================================
+
+``make eco`` read r08's final database, extracted it (setup -86.2 ps at SS, hold -61.1 ps at FF, 24 setup and 89
+hold endpoints) and repaired it: 795 new cells and 60 resized, none moved, setup -3.6 ps and hold +4.5 ps before
+legalization. With the nets of the cells beside each changed one (1,907 nets) it listed 3,658 nets to route and
+kept 97,111 routed ones. The detailed router then ran out of memory twice:
+
+.. table:: Detailed route of the ECO from the routed database
+
+   ==========================  =========  ======================================  ==========================
+   kept nets' guides           threads    memory                                  end
+   ==========================  =========  ======================================  ==========================
+   cleared                     10         34.3 GB at 10 to 20% of the first pass  killed by the kernel, beside
+                                                                                   the sign-off run
+   kept                        8          21.6 GB at 10%, 33.8 GB at 20%          stopped at its 40 GB limit
+   ==========================  =========  ======================================  ==========================
+
+The flow's own detailed route from scratch held 11.4 GB at 10% of its first pass and 36.7 GB at most. Started
+from the routed wires, the router's memory grows about ten times as fast with its progress, and the cause was not
+found. The stage therefore now strips every signal wire and routes all nets again on their guides
+(``FXD_ECO_REROUTE_ALL = 1``), which costs a full detailed route.
+
+Wire RC correlation
+===================
+
+``scripts/rc_correlation`` on r08's final database against the sign-off extraction at SS
+(``--spef`` of this sign-off run): the flow's per-layer values, fitted to r05, read the total capacitance of the
+99,974 routed nets 0.5% high and their resistance 0.1% low (median error per net 9.6% in capacitance and 0.6% in
+resistance). Signal nets extracted at 0.1878 fF/um and 46.9 ohm/um with vias, against the flow's 0.1880 fF/um and
+45.8 ohm/um; clock nets at 0.1849 fF/um and 43.5 ohm/um, against 0.1792 fF/um and 41.4 ohm/um. The values were
+left as they are. Run against the default SPEF path, which held an older run's extraction, the script failed on
+6,266 nets it could not match, as it must.
