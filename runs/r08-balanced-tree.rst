@@ -194,3 +194,26 @@ resistance). Signal nets extracted at 0.1878 fF/um and 46.9 ohm/um with vias, ag
 45.8 ohm/um; clock nets at 0.1849 fF/um and 43.5 ohm/um, against 0.1792 fF/um and 41.4 ohm/um. The values were
 left as they are. Run against the default SPEF path, which held an older run's extraction, the script failed on
 6,266 nets it could not match, as it must.
+
+Timing ECO with every net routed again
+--------------------------------------
+
+``make eco NUM_CORES=10`` with ``FXD_ECO_REROUTE_ALL = 1`` (the stage's default now) on r08's final database, in
+the flow variant ``eco``:
+
+.. table:: Timing ECO, the stage's own extraction (platform RC rules)
+
+   ==============================  ==============  ========================  ==================
+   figure                          routed, before  repaired, before routing  routed again
+   ==============================  ==============  ========================  ==================
+   setup WNS, SS                   -86.2 ps        -3.6 ps                   -30.9 ps
+   hold WNS, FF                    -61.1 ps        +4.5 ps                   -3.2 ps
+   hold WNS, SS                    -36.3 ps        +10.1 ps                  +9.3 ps
+   setup, hold endpoints           24, 89          1, 0                      13, 3
+   ==============================  ==============  ========================  ==================
+
+795 cells were added and 60 resized, none moved. The detailed route of all 100,760 signal nets took 58 minutes
+(49,644 violations after the first pass, 0 at the end, 37.9 GB at most), and the final report and GDS steps ran
+after it. Routing every net again moved the slack: setup lost 27 ps against the repaired estimate, since the
+dictionary paths were routed anew. The ECO database was not signed off before this record was written; whether
+it replaces the base database as the design's final one is open.
