@@ -24,10 +24,12 @@ DRC, LVS and routing pass. r08 carried the trunk-only clock rule, with which det
 violations in 69 minutes (r06 had stood at 209 after eight passes), the bottom-up clock balance, and the RTL change
 after freeze CF-1.
 
-The timing ECO on r08's routed database (`make eco`) reached setup -3.6 ps and hold +4.5 ps before routing, but the
-detailed router, started from the routed wires, ran out of the machine's 47 GB at 20% of its first pass, with the
-kept nets' guides cleared and with them kept. The stage now routes every net again on its guides; its result is
-given in the runs record when it exists.
+The timing ECO on r08's routed database (`make eco`) repairs with extracted parasitics (795 cells added, 60
+resized) and reached setup -3.6 ps and hold +4.5 ps before routing. Started from the routed wires, the detailed
+router ran out of the machine's 47 GB at 20% of its first pass, with the kept nets' guides cleared and with them
+kept, so the stage now routes every net again on its guides. So run, it routed to 0 violations in 58 minutes and
+read setup -30.9 ps and hold -3.2 ps on its own extraction (from -86.2 and -61.1 ps). That database has not been
+signed off, and the sign-off configuration still names the base database.
 
 The ECO revision `fxd_eco` (price required only for limit and stop-limit orders) exists as a specification
 section, an RTL patch (`eco/rtl.patch`), bench and model cases, and a script on the routed database
