@@ -217,3 +217,18 @@ the flow variant ``eco``:
 after it. Routing every net again moved the slack: setup lost 27 ps against the repaired estimate, since the
 dictionary paths were routed anew. The ECO database was not signed off before this record was written; whether
 it replaces the base database as the design's final one is open.
+
+The ECO's database was then signed off in a side configuration that names it in place of the base database
+(``runs/r08-eco-signoff-excerpt.txt``; the run was still going when this record was written, and the lines there
+are those it had printed). Against r08's base database:
+
+- setup -30.9 ps (13 endpoints, the dictionary address pins of lane 0) and hold -1.2 ps at FF (2 endpoints), from
+  -86.2 and -59.0 ps; the electrical slew miss stands as before (543 ps, 100 pins), since the ECO leaves the
+  clock tree alone;
+- but drc fails: 23,264 markers of V1.M2.EN.2, 2,698 of M3.S.6, 466 of M2.S.6 and a few more, where the base
+  database had none, and 10 wires, vias or pins of the database are missing from the GDS (lvs and drc).
+
+The ECO's ``detailed_route`` call does not pass the flow's via-in-pin layers and process node
+(``VIA_IN_PIN_MIN_LAYER``, ``VIA_IN_PIN_MAX_LAYER``, ``dbProcessNode``), which the flow's own routing step adds;
+that difference is the likely cause of the new markers, not yet proven. The base database therefore stays the
+design's final one.

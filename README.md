@@ -28,8 +28,10 @@ The timing ECO on r08's routed database (`make eco`) repairs with extracted para
 resized) and reached setup -3.6 ps and hold +4.5 ps before routing. Started from the routed wires, the detailed
 router ran out of the machine's 47 GB at 20% of its first pass, with the kept nets' guides cleared and with them
 kept, so the stage now routes every net again on its guides. So run, it routed to 0 violations in 58 minutes and
-read setup -30.9 ps and hold -3.2 ps on its own extraction (from -86.2 and -61.1 ps). That database has not been
-signed off, and the sign-off configuration still names the base database.
+read setup -30.9 ps and hold -3.2 ps on its own extraction (from -86.2 and -61.1 ps). Signed off in a side
+configuration, it read setup -30.9 ps and hold -1.2 ps, but drc failed (23,264 V1.M2.EN.2 markers among others,
+where the base had none) and 10 of its wires are missing from its GDS; the ECO's router call lacks the flow's
+via-in-pin settings, the likely cause. The sign-off configuration therefore still names the base database.
 
 The ECO revision `fxd_eco` (price required only for limit and stop-limit orders) exists as a specification
 section, an RTL patch (`eco/rtl.patch`), bench and model cases, and a script on the routed database
