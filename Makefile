@@ -55,23 +55,31 @@ eco-build:
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		FXD_ECO_FROM=$(FLOW_RESULTS)
-	$(call eco_route,$(ECO_VARIANT),$(ECO_RESULTS),6_0_eco_groute.odb,6_0_eco.sdc,eco.rpt)
+	$(call eco_route,$(ECO_VARIANT),$(ECO_RESULTS),6_0_eco_groute.odb,6_0_eco.sdc,eco.rpt,$(ECO_ROUTE_MODE),)
 	python3 scripts/flow_stamp eco-save --base $(FLOW_RESULTS) --results $(ECO_RESULTS)
 
 # Detailed routing of an ECO (flow/eco_route.py), then fillers, the fill-stage database and the flow's final report
 # and GDS steps. With every other net's wire held, the timing ECO of r08 stalled at 142 violations between its
 # changed nets and the held wires, and released held nets could not be routed on their stored guides
 # (runs/r09-eco-changed-nets.rst), so the stage strips every signal wire and routes all nets again on their
-# guides; ECO_ROUTE_MODE = "--rounds 3 --end-iter 24" routes the changed nets alone.
-# $(call eco_route,VARIANT,RESULTS,GLOBALLY ROUTED DATABASE,SDC,REPORT)
+# guides. The functional ECO, whose changed nets are few, routes them alone with the rest held, and all nets again
+# only where that leaves a violation.
+# $(call eco_route,VARIANT,RESULTS,GLOBALLY ROUTED DATABASE,SDC,REPORT,MODE,FALLBACK MODE OR EMPTY)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/fxd
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/fxd
 ECO_ROUTE_MODE = --reroute-all --end-iter 64
+ECO_HELD_MODE = --rounds 3 --end-iter 24
+ECO_ROUTER = openroad -python -exit flow/eco_route.py --threads $(NUM_CORES) --antenna-iter 5
 define eco_route
 	mkdir -p $(ECO_LOGS)/$(1) $(ECO_REPORTS)/$(1)
-	openroad -python -exit flow/eco_route.py --in $(2)/$(3) --out $(2)/6_0_eco_route.odb --threads $(NUM_CORES) \
-		$(ECO_ROUTE_MODE) --antenna-iter 5 --drc $(ECO_REPORTS)/$(1)/eco_route_drc.rpt --report $(ECO_REPORTS)/$(1)/$(5) \
-		> $(ECO_LOGS)/$(1)/6_0_eco_route.log 2>&1 || (tail -30 $(ECO_LOGS)/$(1)/6_0_eco_route.log; exit 1)
+	$(ECO_ROUTER) --in $(2)/$(3) --out $(2)/6_0_eco_route.odb $(6) --drc $(ECO_REPORTS)/$(1)/eco_route_drc.rpt \
+		--report $(ECO_REPORTS)/$(1)/$(5) > $(ECO_LOGS)/$(1)/6_0_eco_route.log 2>&1 \
+		|| { test -n "$(7)" && grep "^ECO route" $(ECO_LOGS)/$(1)/6_0_eco_route.log; test -n "$(7)" \
+		&& echo "eco_route: violations left with the other nets held; every net is routed again" \
+		&& $(ECO_ROUTER) --in $(2)/$(3) --out $(2)/6_0_eco_route.odb $(7) --drc $(ECO_REPORTS)/$(1)/eco_route_drc.rpt \
+		--report $(ECO_REPORTS)/$(1)/$(5) > $(ECO_LOGS)/$(1)/6_0_eco_route_all.log 2>&1 \
+		&& cat $(ECO_LOGS)/$(1)/6_0_eco_route_all.log >> $(ECO_LOGS)/$(1)/6_0_eco_route.log; } \
+		|| (tail -30 $(ECO_LOGS)/$(1)/6_0_eco_route*.log; exit 1)
 	grep "^ECO route" $(ECO_LOGS)/$(1)/6_0_eco_route.log
 	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish \
 		FXD_ECO_ROUTED=$(2)/6_0_eco_route.odb FXD_ECO_SDC=$(2)/$(4) FXD_ECO_REPORT=$(ECO_REPORTS)/$(1)/$(5)
@@ -302,7 +310,8 @@ eco-final: final
 
 eco-final-build:
 	$(MAKE) --no-print-directory eco-function ECO_ROUTE=1
-	$(call eco_route,$(ECO_FUNCTION_VARIANT),$(ECO_FUNCTION_RESULTS),price_rule_groute.odb,price_rule.sdc,price_rule.rpt)
+	$(call eco_route,$(ECO_FUNCTION_VARIANT),$(ECO_FUNCTION_RESULTS),price_rule_groute.odb,price_rule.sdc,price_rule.rpt,\
+		$(ECO_HELD_MODE),$(ECO_ROUTE_MODE))
 	python3 scripts/flow_stamp eco-save --eco fxd_eco --base $(FLOW_RESULTS) --results $(ECO_FUNCTION_RESULTS)
 
 # The patched RTL synthesized as the flow does, which the ECO's sign-off compares the ECO netlist with
@@ -343,4 +352,10 @@ clock-arrivals:
 	PROBE_ODB=4_1_cts.odb PROBE_SDC=3_place.sdc $(ORFS) FLOW_VARIANT=$(PROBE) run \
 		RUN_SCRIPT=$(CURDIR)/scripts/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_arrivals
 
-.PHONY: cts-probe clock-arrivals
+# Clock-pin slew at the typical corner on a probe's database (PROBE_ODB, and PROBE_SPEF on a routed one)
+PROBE_ODB = 4_1_cts.odb
+clock-slew:
+	PROBE_ODB=$(PROBE_ODB) PROBE_SPEF=$(PROBE_SPEF) $(ORFS) FLOW_VARIANT=$(PROBE) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=clock_slew_$(basename $(PROBE_ODB))
+
+.PHONY: cts-probe clock-arrivals clock-slew

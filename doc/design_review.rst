@@ -32,7 +32,7 @@ First review
    DR-06  high      ECO: two flags beside the dictionaries are    Each message's flags are closed into a         ECO bench
                     overwritten by the next message.              verdict flop by its last beat, which the       (``keys``,
                                                                   check reads. The ECO revision gives the        ``core_reset``)
-                                                                  three flops.
+                                                                  flop count (nine, flags kept per lane).
    DR-07  high      Descriptor waits held the assembly            Every record is written into the slot          ``groups``,
                     registers, and a third message merged into    reserved at its start at a fixed time. The     ``corners``
                     another record.                               slot is then accepted, rejected or pending.

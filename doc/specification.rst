@@ -487,27 +487,36 @@ flag.
 Implementation
 --------------
 
-The rule is one module, ``fxd_price_rule``, placed beside the required-tag checker. It decodes the marks of all four
-lanes in L2, at the dictionary outputs: the spare bit of the way that hit, the entry's group, and the lane's L1
-registers for the binary tag, the first value byte and the one-byte length. Its output joins the missing term of the
-required-tag check in G2 through one OR gate, which is its only effect on the base logic. It takes about 90 gates.
+The rule is one module, ``fxd_price_rule``. Each lane decodes its marks in L2, at its dictionary outputs: for each
+way, the way's hit, its spare bit and its own entry's group, and the lane's L1 registers for the binary tag, the
+first value byte and the one-byte length. The ways hit one at a time, so a way that is marked, hits and holds a
+top-level entry marks the field. Each lane keeps its own share of the flags beside its dictionary, and the verdict
+beside the required-tag checker ORs the four shares. Its output joins the missing term of the required-tag check in
+G2 through one OR gate, which is its only effect on the base logic. It takes about 100 gates.
 
 .. table:: Registers of the price rule (``clk_core``, no asynchronous reset)
 
-   ==============  =========  ========================================================================
-   register        written    contents
-   ==============  =========  ========================================================================
-   ``limit_l2``    end of L2  ``limit`` of the message through the beat leaving L2, restarted by a
-                              first beat
-   ``priced_l2``   end of L2  ``priced``, in the same way
-   ``verdict_l3``  end of L3  ``limit`` and not ``priced``, written by a last beat that is not also a
-                              first beat, and cleared by a core reset
-   ==============  =========  ========================================================================
+   ==============================  =========  ==========================================================
+   register                        written    contents
+   ==============================  =========  ==========================================================
+   ``g_lane[k].limit_l2``          end of L2  ``limit`` of the message from lane *k*'s fields through
+                                              the beat leaving L2, restarted by a first beat
+   ``g_lane[k].priced_l2``         end of L2  ``priced`` from lane *k*'s fields, in the same way
+   ``verdict_l3``                  end of L3  ``limit`` of any lane and ``priced`` of none, written by a
+                                              last beat that is not also a first beat, and cleared by a
+                                              core reset
+   ==============================  =========  ==========================================================
 
-The ECO adds three flops, where two were first estimated. The two flags are all that a message needs, but they are
+The ECO adds nine flops, where two were first estimated. Two flags are all that a message needs, but they are
 updated as each beat leaves L2, and the check reads them only as the beat passes G2, three stages later. The beat
 after a message's last beat is the next message's first beat, which restarts the flags while the last beat is still in
 L3, so the flags alone would be lost before the check (Design review, DR-06). The verdict flop carries the result from
 L3 to the check. One flop is enough, because the next beat to write it is a last beat that is not a first beat. That
 beat is at least two beats behind, so it is still in L3 when the check reads the verdict. A one-beat message never
 writes it, since it is rejected as ``SHORT`` whatever it holds.
+
+The flags are kept per lane, eight flops in place of two, for timing. The way hit comes from the tag compare at the
+dictionary output about 985 ps into the 1,176 ps cycle at the slow corner. With one pair of flags beside the checker,
+the hits of four lanes up to 130 um apart had to be merged through the rule's gates in the same cycle, and that path
+missed setup by 497 ps (run r09). With a pair beside each lane, the hit passes two gates to its lane's flags, and the
+merge of the lanes moves to the verdict's path, which starts at the flags' registers.

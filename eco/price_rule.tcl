@@ -50,6 +50,10 @@ set first_bit [lindex [dict get $beat first] 0]
 set last_bit [lindex [dict get $beat last] 0]
 set spare_bit [lindex [dict get $entry spare] 0]
 set index_bit [lindex [dict get $entry index] 0]
+set group_bit [lindex [dict get $entry group] 0]
+if {[lindex [dict get $entry group] 1] != 6} {
+  error "ECO: group of dict_entry_t is not six bits wide"
+}
 set entry_width [dict get $entry _width]
 puts "ECO: beat_ctl_t first at bit $first_bit, last at bit $last_bit; dict_entry_t spare at bit $spare_bit, index at bit\
   $index_bit, $entry_width bits a way"
@@ -169,12 +173,16 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   for {set bit 0} {$bit < 8} {incr bit} {
     dict set inputs "lane_first_byte_n\[[expr {8 * $lane + $bit}]\]" [fxd_register_qn "$prefix.value_l1\[$bit\]"]
   }
-  for {set bit 0} {$bit < 6} {incr bit} {
-    set net [fxd_pin_net [fxd_register "$prefix.group_l2\[$bit\]"] D]
-    if {[string match SDFH* [[[[fxd_driver $net] getInst] getMaster] getName]]} {
-      error "ECO: group_l2\[$bit\] of lane $lane is fed straight from a register"
+  # Take each way's group bits at the macro pins
+  for {set way 0} {$way < 2} {incr way} {
+    for {set bit 0} {$bit < 6} {incr bit} {
+      set pin [$macro findITerm "rd_out\[[expr {$entry_width * $way + $group_bit + $bit}]\]"]
+      set net [$pin getNet]
+      if {$net eq "NULL" || [fxd_driver $net] ne $pin} {
+        error "ECO: rd_out\[[expr {$entry_width * $way + $group_bit + $bit}]\] of lane $lane drives no net of its own"
+      }
+      dict set inputs "lane_way_group\[[expr {12 * $lane + 6 * $way + $bit}]\]" $net
     }
-    dict set inputs "lane_group\[[expr {6 * $lane + $bit}]\]" $net
   }
 
   # Take the spare bits at the macro pins

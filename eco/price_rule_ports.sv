@@ -24,7 +24,7 @@ module fxd_price_rule_ports
   // Dictionary outputs and the lane's way compare
   input  logic [LANES-1:0][1:0]  lane_way_hit,
   input  logic [LANES-1:0][1:0]  lane_way_spare,
-  input  logic [LANES-1:0][5:0]  lane_group,
+  input  logic [LANES-1:0][1:0][5:0] lane_way_group,
 
   // Reason of the G2 register, low four bits (the upper two are always zero)
   input  logic [3:0]             reason_next,
@@ -54,7 +54,7 @@ module fxd_price_rule_ports
     assign lookup_l2[k].length_one = !lane_length_one_n[k];
     assign lookup_l2[k].way_hit = lane_way_hit[k];
     assign lookup_l2[k].way_spare = lane_way_spare[k];
-    assign lookup_l2[k].group = lane_group[k];
+    assign lookup_l2[k].way_group = lane_way_group[k];
   end
 
   fxd_price_rule #(

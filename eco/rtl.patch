@@ -114,7 +114,7 @@ diff -ruN a/rtl/fxd_lane.sv b/rtl/fxd_lane.sv
 +  assign lookup_l2.length_one = length_one_l1;
 +  assign lookup_l2.way_hit = {hit1, hit0};
 +  assign lookup_l2.way_spare = {way1.spare, way0.spare};
-+  assign lookup_l2.group = entry.group;
++  assign lookup_l2.way_group = {way1.group, way0.group};
 +
    // Decode the frame position worth 10^-d; settings above 8 act as 8
    logic [8:0] lowest;
@@ -134,7 +134,7 @@ diff -ruN a/rtl/fxd_pkg.sv b/rtl/fxd_pkg.sv
 +    logic length_one;
 +    logic [1:0] way_hit;
 +    logic [1:0] way_spare;
-+    logic [5:0] group;
++    logic [1:0][5:0] way_group;
 +  } lane_lookup_t;
 +
    // Lane record data at the G1 to G2 boundary
@@ -143,7 +143,7 @@ diff -ruN a/rtl/fxd_pkg.sv b/rtl/fxd_pkg.sv
 diff -ruN a/rtl/fxd_price_rule.sv b/rtl/fxd_price_rule.sv
 --- a/rtl/fxd_price_rule.sv
 +++ b/rtl/fxd_price_rule.sv
-@@ -0,0 +1,65 @@
+@@ -0,0 +1,74 @@
 +// Price rule of limit orders
 +
 +module fxd_price_rule
@@ -163,35 +163,44 @@ diff -ruN a/rtl/fxd_price_rule.sv b/rtl/fxd_price_rule.sv
 +  localparam logic [7:0] ORD_TYPE_LIMIT = "2";
 +  localparam logic [7:0] ORD_TYPE_STOP_LIMIT = "4";
 +
-+  logic [LANES-1:0] lane_limit;
-+  logic [LANES-1:0] lane_priced;
 +  logic             restart;
-+  logic             limit_l2;
-+  logic             priced_l2;
++  logic [LANES-1:0] limit_lanes;
++  logic [LANES-1:0] priced_lanes;
 +  logic             verdict_l3;
 +
-+  // Decode the marked top-level fields at the dictionary output
++  // A first beat restarts the message's flags
++  assign restart = ctl_l1.valid && ctl_l1.first;
++
++  // Each lane decodes the marked top-level fields at its dictionary output and keeps its own share of the
++  // message's flags beside it. The way hit comes late in the cycle, so it enters last: a way is marked when it
++  // hits, its spare bit is set and its own entry is top-level, and the ways hit one at a time.
 +  for (genvar k = 0; k < LANES; k++) begin : g_lane
 +    lane_lookup_t lookup;
-+    logic         marked;
++    logic [1:0]   way_marked;
 +    logic         order_type;
 +    logic         limit_value;
++    logic         lane_limit;
++    logic         lane_priced;
++    logic         limit_l2;
++    logic         priced_l2;
 +
 +    assign lookup = lookup_l2[k];
-+    assign marked = lookup.valid && |(lookup.way_spare & lookup.way_hit) && lookup.group == 6'd0;
++    for (genvar w = 0; w < 2; w++) begin : g_way
++      assign way_marked[w] = lookup.way_hit[w] && lookup.way_spare[w] && lookup.way_group[w] == 6'd0;
++    end
 +    assign order_type = lookup.tag == TAG_ORD_TYPE;
 +    assign limit_value = lookup.length_one
 +                      && (lookup.first_byte == ORD_TYPE_LIMIT || lookup.first_byte == ORD_TYPE_STOP_LIMIT);
-+    assign lane_limit[k] = marked && order_type && limit_value;
-+    assign lane_priced[k] = marked && !order_type;
-+  end
++    assign lane_limit = lookup.valid && order_type && limit_value && |way_marked;
++    assign lane_priced = lookup.valid && !order_type && |way_marked;
 +
-+  // Merge the beat into the message's flags, which a first beat restarts
-+  assign restart = ctl_l1.valid && ctl_l1.first;
++    always_ff @(posedge clk) begin
++      limit_l2 <= (limit_l2 && !restart) || lane_limit;
++      priced_l2 <= (priced_l2 && !restart) || lane_priced;
++    end
 +
-+  always_ff @(posedge clk) begin
-+    limit_l2 <= (limit_l2 && !restart) || |lane_limit;
-+    priced_l2 <= (priced_l2 && !restart) || |lane_priced;
++    assign limit_lanes[k] = limit_l2;
++    assign priced_lanes[k] = priced_l2;
 +  end
 +
 +  // Hold the verdict from the message's last beat in L3 until its check in G2. The flags can't wait that long,
@@ -202,7 +211,7 @@ diff -ruN a/rtl/fxd_price_rule.sv b/rtl/fxd_price_rule.sv
 +    if (!rst_n) begin
 +      verdict_l3 <= 1'b0;
 +    end else if (ctl_l2.valid && ctl_l2.last && !ctl_l2.first) begin
-+      verdict_l3 <= limit_l2 && !priced_l2;
++      verdict_l3 <= |limit_lanes && !(|priced_lanes);
 +    end
 +  end
 +

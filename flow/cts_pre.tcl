@@ -81,3 +81,104 @@ if {[info exists ::env(FXD_GATE_LEAVES)] && $::env(FXD_GATE_LEAVES) == 1} {
   global_connect
   puts "Clock tree: $gated_nets gated nets wider than 20 um or 16 registers get $leaf_buffers leaf buffers"
 }
+
+# Split clock gates by their registers' placement. One gate of the netlist clocks a whole register bank, whose
+# registers the placer spreads over up to 150 um (runs/r09-eco-changed-nets.rst: leaf buffers up to 110 um from
+# their registers, and long branch nets above the leaf copies). Here each gate's registers are split into groups
+# of at most 16 within 20 um (half-perimeter), as the leaf split does. The first group keeps the gate and every
+# other group gets a copy of it, with the same clock, enable and test enable; each gate is placed at its group's
+# centre and sized by the group's load. The gates then stand where their registers are, the tree builder takes
+# their clock pins as sinks of the register tree, and each gated net is a few um long. The copies compute the
+# same gated clock as the gate, so the function is unchanged (the sign-off equivalence proofs read the final
+# netlist). Used when FXD_GATE_CLONES is 1.
+if {[info exists ::env(FXD_GATE_CLONES)] && $::env(FXD_GATE_CLONES) == 1} {
+  set dbu [$block getDbUnitsPerMicron]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set copies 0
+  set moved 0
+  set largest 0
+  foreach gate $gates {
+    set gate_name [$gate getName]
+    set master_name [[$gate getMaster] getName]
+    if {![regexp {^ICGx[0-9]+_ASAP7_75t_([A-Z]+)$} $master_name -> flavor]} {
+      error "clock gate $gate_name is a $master_name, not a plain ICG"
+    }
+    set gclk [[$gate findITerm GCLK] getNet]
+    if {$gclk eq "NULL"} {
+      error "clock gate $gate_name drives no net"
+    }
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        error "gated clock [$gclk getName] drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not a register"
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {![llength $sinks]} {
+      error "clock gate $gate_name clocks no register"
+    }
+    if {[$gclk getBTerms] ne {}} {
+      error "gated clock [$gclk getName] reaches a port"
+    }
+    set inputs {}
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "clock gate $gate_name has no net on $pin"
+      }
+      dict set inputs $pin $net
+    }
+    set groups [fxd_split_sinks $sinks [expr {20 * $dbu}] 16]
+    set largest [tcl::mathfunc::max $largest [llength $groups]]
+    set index 0
+    foreach group $groups {
+      set x [expr {round([tcl::mathfunc::double [expr [join [lmap sink $group {lindex $sink 1}] +]]] / [llength $group])}]
+      set y [expr {round([tcl::mathfunc::double [expr [join [lmap sink $group {lindex $sink 2}] +]]] / [llength $group])}]
+      # Two drive strengths: up to eight registers, and more
+      set size [expr {[llength $group] <= 8 ? 2 : 3}]
+      set master [[ord::get_db] findMaster ICGx${size}_ASAP7_75t_$flavor]
+      if {$master eq "NULL"} {
+        error "no clock gate ICGx${size}_ASAP7_75t_$flavor"
+      }
+      if {$index == 0} {
+        set inst $gate
+        $inst swapMaster $master
+      } else {
+        set inst [odb::dbInst_create $block $master ${gate_name}_split$index]
+        if {$inst eq "NULL"} {
+          error "cannot create a copy of clock gate $gate_name"
+        }
+        foreach pin {CLK ENA SE} {
+          [$inst findITerm $pin] connect [dict get $inputs $pin]
+        }
+        set net [odb::dbNet_create $block [$gclk getName]_split$index]
+        $net setSigType CLOCK
+        [$inst findITerm GCLK] connect $net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+      # The gate's origin such that its centre lies on the group's centre
+      set box [$inst getBBox]
+      $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+      $inst setPlacementStatus PLACED
+      incr moved
+      incr index
+    }
+  }
+  global_connect
+  puts "Clock tree: [llength $gates] clock gates split into [expr {[llength $gates] + $copies}] by their registers\
+    ($copies copies, up to $largest for one gate), each placed at its group's centre"
+}
