@@ -90,8 +90,9 @@ if {[info exists ::env(FXD_GATE_LEAVES)] && $::env(FXD_GATE_LEAVES) == 1} {
 # centre and sized by the group's load. The gates then stand where their registers are, the tree builder takes
 # their clock pins as sinks of the register tree, and each gated net is a few um long. The copies compute the
 # same gated clock as the gate, so the function is unchanged (the sign-off equivalence proofs read the final
-# netlist). Used when FXD_GATE_CLONES is 1.
-if {[info exists ::env(FXD_GATE_CLONES)] && $::env(FXD_GATE_CLONES) == 1} {
+# netlist). A side run may leave the gates as they are with FXD_GATE_CLONES = 0.
+set ::fxd_gate_clones [expr {![info exists ::env(FXD_GATE_CLONES)] || $::env(FXD_GATE_CLONES) != 0}]
+if {$::fxd_gate_clones} {
   set dbu [$block getDbUnitsPerMicron]
   set gates {}
   foreach inst [$block getInsts] {

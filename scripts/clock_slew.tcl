@@ -4,6 +4,7 @@
 # or a SPEF when PROBE_SPEF is given. A probe to judge a tree before routing; the sign-off run gives the figure.
 # Run by 'make clock-slew PROBE=NAME PROBE_ODB=FILE' in an ORFS session (paths relative to the variant's results
 # folder), which sets the flow's library and LEF variables.
+# Times are in the libraries' unit, ps.
 
 set bar 60.0
 set tt_libs {}
@@ -61,7 +62,7 @@ foreach inst [$block getInsts] {
       continue
     }
     set pin [get_pins [$inst getName]/$name]
-    set slew [expr {1e12 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     dict incr count $kind
     if {$slew > [dict get $worst $kind]} {
       dict set worst $kind $slew
