@@ -337,7 +337,8 @@ eco-count-selftest:
 .PHONY: eco-function eco-final eco-final-build eco-synth eco-count eco-count-selftest
 
 # Side run of the clock-tree stage on the base's placement, in a flow variant of its own (runs/r07-clock-tree-probes.rst),
-# with the flow's switches given on the command line (FXD_GATE_LEAVES, FXD_CLOCK_BALANCE, FXD_CTS_NO_REPAIR, CTS_ARGS),
+# with the flow's switches given on the command line (FXD_GATE_CLONES, FXD_GATE_LEAVES, FXD_CLOCK_BALANCE, FXD_CTS_NO_REPAIR,
+# CTS_ARGS),
 # then the arrival at each gate's registers
 PROBE = ctsprobe
 PROBE_RESULTS = $(FLOW_WORK)/results/asap7/fxd/$(PROBE)

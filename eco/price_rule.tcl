@@ -151,6 +151,16 @@ dict set inputs l2_valid_n [fxd_register_qn "u_control_pipe.g_stage\[2\].valid_q
 dict set inputs l2_first_n [fxd_register_qn "u_control_pipe.g_stage\[2\].control_q\[$first_bit\]"]
 dict set inputs l2_last_n [fxd_register_qn "u_control_pipe.g_stage\[2\].control_q\[$last_bit\]"]
 
+# The net that a dictionary's read-data pin drives, which must be its own
+proc fxd_macro_output {macro lane bit} {
+  set pin [$macro findITerm "rd_out\[$bit\]"]
+  set net [$pin getNet]
+  if {$net eq "NULL" || [fxd_driver $net] ne $pin} {
+    error "ECO: rd_out\[$bit\] of lane $lane drives no net of its own"
+  }
+  return $net
+}
+
 # Find each lane's L1 registers, dictionary outputs and entry group
 set lanes 0
 foreach inst [$block getInsts] {
@@ -173,26 +183,14 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   for {set bit 0} {$bit < 8} {incr bit} {
     dict set inputs "lane_first_byte_n\[[expr {8 * $lane + $bit}]\]" [fxd_register_qn "$prefix.value_l1\[$bit\]"]
   }
-  # Take each way's group bits at the macro pins
+  # Take each way's group and spare bits at the macro pins
   for {set way 0} {$way < 2} {incr way} {
     for {set bit 0} {$bit < 6} {incr bit} {
-      set pin [$macro findITerm "rd_out\[[expr {$entry_width * $way + $group_bit + $bit}]\]"]
-      set net [$pin getNet]
-      if {$net eq "NULL" || [fxd_driver $net] ne $pin} {
-        error "ECO: rd_out\[[expr {$entry_width * $way + $group_bit + $bit}]\] of lane $lane drives no net of its own"
-      }
-      dict set inputs "lane_way_group\[[expr {12 * $lane + 6 * $way + $bit}]\]" $net
+      dict set inputs "lane_way_group\[[expr {12 * $lane + 6 * $way + $bit}]\]" \
+        [fxd_macro_output $macro $lane [expr {$entry_width * $way + $group_bit + $bit}]]
     }
-  }
-
-  # Take the spare bits at the macro pins
-  for {set way 0} {$way < 2} {incr way} {
-    set pin [$macro findITerm "rd_out\[[expr {$entry_width * $way + $spare_bit}]\]"]
-    set net [$pin getNet]
-    if {$net eq "NULL" || [fxd_driver $net] ne $pin} {
-      error "ECO: rd_out\[[expr {$entry_width * $way + $spare_bit}]\] of lane $lane drives no net of its own"
-    }
-    dict set inputs "lane_way_spare\[[expr {2 * $lane + $way}]\]" $net
+    dict set inputs "lane_way_spare\[[expr {2 * $lane + $way}]\]" \
+      [fxd_macro_output $macro $lane [expr {$entry_width * $way + $spare_bit}]]
   }
 
   # Find the way hits at the AND-OR gate that selects an index bit. Each way's index bit comes from its macro pin,

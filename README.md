@@ -7,46 +7,46 @@ with ten SRAM macros: four dictionary copies, the group descriptors, the message
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The last whole sign-off is that of run r08 (`runs/r08-balanced-tree.rst`;
+The design is **not signed off**. The last whole sign-off is that of run r10 (`runs/r10-gate-split-tree.rst`;
 `signoff run signoff/fxd.toml --record` on its final database, both modes `func` and `shift`, slow, typical and
-fast corners, extracted parasitics): SIGNOFF FAIL, with 21 checks passed and three missed, each standing in
-`signoff/pending` with its figure and cause:
+fast corners, extracted parasitics), on the files of commit c3ca93e: SIGNOFF FAIL, with 25 checks passed, slack
+and electrical open with their rows in `signoff/pending`, and clocks failed only because its pending row no longer
+matched a miss (the row is removed since):
 
-- slack: setup -86.2 ps at SS (24 endpoints, the dictionary address pins of lane 1), hold -59.0 ps at FF (69
-  endpoints, scan and data inputs of the tokenizer's alignment registers);
-- clocks: clock slew 313.3 ps against 60 ps at TT, 277 of 13,913 clock pins;
-- electrical: slew 546 ps against 320 ps at SS, 102 pins.
+- slack: setup -22.2 ps at SS (16 endpoints, TNS -0.16 ns; the hash into lane 3's dictionary address pins), hold
+  -8.3 ps at SS (3 endpoints, scan inputs fed from `scan_in` ports), -1.9 ps at TT, +0.1 ps at FF;
+- electrical: slew 441 ps against 320 ps at SS, 153 pins, on the scan enable's and scan links' nets; no clock pin;
+- clocks: clock-pin slew 31.8 ps at TT against 60 ps (r08: 313.3 ps, 277 pins over), and the port-register skew
+  passes.
 
-The slew misses and most of the hold miss have one cause: the clock hook's leaf split hangs the copies of a wide
-leaf buffer on the branch net above it, unbuffered, and those branch nets span a whole gate's registers (270 ps on
-one hop at FF). gatesim, rtl, power (81.5 mW on the workload) and IR drop (2.85%), which failed in r05, pass, and
-DRC, LVS and routing pass. r08 carried the trunk-only clock rule, with which detailed routing converged to 0
-violations in 69 minutes (r06 had stood at 209 after eight passes), the bottom-up clock balance, and the RTL change
-after freeze CF-1.
+r10 splits each clock gate by its registers' placement before the tree is built (203 gates of the netlist into
+2,081, each at its group of at most 16 registers within 20 um, `flow/cts_pre.tcl`). That removed the cause of r08's
+clock and most of its hold misses: leaf buffers far from their registers and the unbuffered branch nets that the
+clock hook's leaf split left across a gate's registers. gatesim, rtl, equiv, power (91.9 mW on the workload), IR
+drop (2.87%), DRC, LVS and routing pass. Detailed routing converged to 0 violations in 9 passes, in 2 hours 23
+minutes (r08: 69 minutes; its first two passes ran beside side runs that took five more threads than the machine
+has, and its passes were slower with the 4,800 more clock nets).
 
-The timing ECO on r08's routed database (`make eco`) repairs on extracted parasitics (795 cells added, 60
-resized) and reaches setup -3.6 ps and hold +4.5 ps before routing. Its first form routed every net again and read
-setup -30.9 ps and hold -1.2 ps at sign-off, but failed drc: the session had extracted its wires before it wrote
-them, and the extraction rewrites every wire in memory without the router's patches (`runs/r09-eco-changed-nets.rst`).
-The ECO stages now extract only after writing and route in a session of their own (`flow/eco_route.py`). Routing
-the changed nets alone, with every other wire held as fixed shapes, works on a small change (60 nets, 0 violations,
-every held wire unchanged) but stalled at 142 violations on the timing ECO's 3,658 nets, so the stages route every
-net again. The timing ECO has not been run again in that form, and the base database stays the design's final one.
+The timing ECO on the routed database (`make eco`) repaired r08 to setup -3.6 ps and hold +4.5 ps before routing,
+and to -30.9 ps and -1.2 ps routed again on every net; it has not been run on r10. Its first form failed drc
+because the session extracted its wires before writing them, without the router's patches
+(`runs/r09-eco-changed-nets.rst`); the ECO stages now extract only after writing and route in a session of their
+own (`flow/eco_route.py`). Routing the changed nets alone, with every other wire held as fixed shapes, works on a
+small change (60 nets, 0 violations, every held wire unchanged) but stalled at 142 violations on the timing ECO's
+3,658 nets, so the timing ECO routes every net again.
 
-The ECO revision `fxd_eco` (price required only for limit and stop-limit orders) is built by `make eco-final`
-from r08's routed database (run r09, `runs/r09-eco-changed-nets.rst`): the script adds 90 cells (3 flops, on
-existing leaf nets and in existing scan chains) and moves or resizes none (`make eco-count` passes), and the
-stage routes every signal net again to 0 violations in 72 minutes. Its sign-off (`signoff run
-signoff/fxd_eco.toml --record`) proves its netlist equal to the patched RTL (equiv) and its macros, clock tree,
-ports and outline unchanged against the base (frozen); drc, lvs, routing, gatesim, rtl, power, IR drop and the
-function checks pass. `signoff run --release` on it gave SIGNOFF FAIL: 26 checks passed, and slack, clocks and
-electrical failed (with record, since that run came before the first `--record` of the revision); on the base
-`fxd` it gave SIGNOFF FAIL with 26 passed and the same three failed. The revision's open items stand in
-`signoff/pending` with their figures.
-It misses setup by 497.1 ps at SS, on the rule's own path: the script taps the lanes' tag decode, which already
-takes most of the cycle, and adds five gates before the new flop `u_decision.u_price_rule.limit_l2`. The ECO
-routes every net again, not only the changed ones as the ECO revision's brief asks, since routing the changed nets
-alone did not converge (see above). Hand-off views of both revisions are built by `make handoff`.
+The ECO revision `fxd_eco` (price required only for limit and stop-limit orders) was last built and signed off on
+r08's routed database (run r09, `runs/r09-eco-changed-nets.rst`): 90 cells added, none moved or resized, every net
+routed again to 0 violations; SIGNOFF FAIL with slack (setup -497.1 ps on the rule's own path), clocks and
+electrical failed, equiv, rtl, frozen, drc, lvs, routing, gatesim, power and IR passing. Since then the rule keeps
+its flags per lane, beside each dictionary, with the way hit entering last (Funen-FXD decoder specification,
+section ECO revision), nine flops in place of three: the r09 path merged four lanes' late hits through five gates
+in one cycle. The patched RTL passes the ECO bench, coverage and mutants; on r10's global-route database the ECO
+script places 114 cells (9 flops on existing leaf nets and chains, none moved or resized) with the rule's worst
+setup path at +183 ps on placement parasitics (a probe, not a sign-off). The revision has not yet been routed or
+signed off on r10: its changed nets, routed alone with the rest held (`ECO_HELD_MODE`), stood at 1,610 violations
+in the router's second pass when this commit was made. Hand-off views of both revisions are built by
+`make handoff`.
 
 RTL freeze is declared: the RTL is frozen from run r05 on. A change to the RTL after freeze needs a reason from a
 report, a review finding or a failing test, and names that reason (Funen-FXD decoder specification, section RTL
@@ -57,31 +57,31 @@ cycles, as the command notes). The core outline is fixed at 242.784 x 151.200 um
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | -86.2 ps, 24 endpoints, TNS -0.87 ns (extracted); +0.001 ps at global route in the stage's session | r08 |
-| hold, every mode and corner | slack >= 0 | -59.0 ps at FF (69 endpoints), -51.3 ps at TT, -36.3 ps at SS | r08 |
-| clock slew at registers | <= 60 ps | 313.3 ps at TT, 277 of 13,913 pins over | r08 |
-| electrical slew | <= 320 ps | 546 ps at SS, 102 pins over | r08 |
-| port-register skew, clk_core | within 58.8 ps of the mean | 37.4 ps (slow), 26.3 ps (fast) by `make measure`; sign-off's port skew check passes | r08 |
-| ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r08, bench `workload` on the RTL |
-| latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r08, bench `workload` on the RTL |
-| bench on the final netlist | passes | sign-off's gate-level runs pass; `make netlist-bench` passes | r08 |
-| power on the workload | recorded | 81.49 mW, 57.95 mW of it the macros' Liberty estimate | r08 |
-| static IR drop per rail | <= 3% | 2.85% (19.9 mV) | r08 |
+| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | -22.2 ps, 16 endpoints, TNS -0.16 ns (extracted); +1.0 ps at global route in the stage's session, -162.6 ps on its saved database routed again in a fresh session | r10 |
+| hold, every mode and corner | slack >= 0 | -8.3 ps at SS (3 endpoints), -1.9 ps at TT (1), +0.1 ps at FF | r10 |
+| clock slew at registers | <= 60 ps | 31.8 ps at TT, no clock pin over | r10 |
+| electrical slew | <= 320 ps | 441 ps at SS, 153 pins over, scan enable and scan link nets | r10 |
+| port-register skew, clk_core | within 58.8 ps of the mean | sign-off's port skew check passes (r10); by `make measure` 37.4 ps (slow), 26.3 ps (fast) on r08, not run on r10 | r10, r08 |
+| ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r10, bench `workload` on the RTL |
+| latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r10, bench `workload` on the RTL |
+| bench on the final netlist | passes | sign-off's gate-level runs pass (r10); `make netlist-bench` passed on r08, not run on r10 | r10, r08 |
+| power on the workload | recorded | 91.91 mW, 57.95 mW of it the macros' Liberty estimate, 20.29 mW clock | r10 |
+| static IR drop per rail | <= 3% | 2.87% (20.1 mV) | r10 |
 | starting utilization | 53% | 53.33% | r08 |
-| final utilization | recorded | 61.63% | r08 |
+| final utilization | recorded | 64.62% | r10 |
 | outline | about 1.6:1 | core 242.784 x 151.200 um (1.61:1), die 247.104 x 155.520 um | r08 |
 | SLVT share of cells | <= 28% | 7.39% | r08 |
-| placed instances | about 50,000 | 99,788 (99,778 cells and 10 macros) | r08 |
-| signal routing layers | M1 to M7 | M2 to M7; 0 violations after detailed route | r08 |
-| DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r08 |
-| coverage | >= 90% of lines and branches | 100% of lines, 100% of branches | r08 |
-| ECO revision: setup at SS | slack >= 0 | -497.1 ps, 25 endpoints, TNS -1.96 ns (the price rule's path) | r09 |
+| placed instances | about 50,000 | 100,208 placed cells with the 10 macros (2,081 clock gates, 6,836 hold buffers at the tree) | r10 |
+| signal routing layers | M1 to M7 | M2 to M7; 0 violations after detailed route | r10 |
+| DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r10 |
+| coverage | >= 90% of lines and branches | 100% of lines, 100% of branches | r10 |
+| ECO revision: setup at SS | slack >= 0 | -497.1 ps, 25 endpoints, TNS -1.96 ns, with the rule's flags in one pair (the price rule's path); the per-lane rule now committed read +183 ps on placement parasitics of r10's global-route database, not routed | r09, r10 probe |
 | ECO revision: hold | slack >= 0 | -60.5 ps at FF (68 endpoints) | r09 |
 | ECO revision: netlist equal to the patched RTL | proved | equiv and rtl pass | r09 |
 | ECO revision: changed cells | <= 200 moved or resized; new flops on leaf nets and chains | 0 moved or resized, 90 added (3 flops on existing leaf nets and chains) | r09 |
 | ECO revision: DRC, LVS, routing | the specification's limits | pass | r09 |
 
-The picture shows the routed design of r08, cells coloured by unit (blue ingress and tokenizer, green lanes, red
+The picture shows the routed design of r10, cells coloured by unit (blue ingress and tokenizer, green lanes, red
 group engine, orange decision, record builder and egress, purple register port, grey cells that synthesis renamed)
 and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 
@@ -92,9 +92,9 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make ci` | the test command: sign-off of the sources and bench (lock, design, bench, coverage, mutants), the flow through global placement with its checks, the self-tests of the project's own checks, and the early sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | flow stages (ORFS in `build/flow/`, `NUM_CORES` = 4 by default) |
 | `make final` | every stage to the final database and GDS; a stage whose inputs are unchanged in content is kept (`scripts/flow_stamp`) |
-| `make eco` | the timing ECO on the routed database, written to the flow variant `eco`: repair on the base's extracted parasitics (`flow/eco.tcl`), detailed routing (`flow/eco_route.py`), fillers and the fill-stage database (`flow/eco_finish.tcl`), then the flow's final report and GDS steps; kept while the base and its scripts are unchanged in content. The routing strips every signal wire and routes all nets again on their guides; `ECO_ROUTE_MODE="--rounds 3 --end-iter 24"` routes the changed nets alone with every other wire held, which does not yet converge (`runs/r09-eco-changed-nets.rst`) |
+| `make eco` | the timing ECO on the routed database, written to the flow variant `eco`: repair on the base's extracted parasitics (`flow/eco.tcl`), detailed routing (`flow/eco_route.py`), fillers and the fill-stage database (`flow/eco_finish.tcl`), then the flow's final report and GDS steps; kept while the base and its scripts are unchanged in content. The routing strips every signal wire and routes all nets again on their guides; `ECO_ROUTE_MODE="--rounds 3 --end-iter 24"` routes the changed nets alone with every other wire held, which did not converge on this ECO's 3,658 nets (`runs/r09-eco-changed-nets.rst`) |
 | `make eco-rtl` | the ECO revision's RTL: a copy of `rtl/` with `eco/rtl.patch` applied, in `build/eco/rtl` |
-| `make eco-function`, `make eco-final` | the functional ECO (`eco/price_rule.tcl`) on the base's final database, in the flow variant `fxd_eco`: placed only, or routed as `make eco` routes and taken to the final views |
+| `make eco-function`, `make eco-final` | the functional ECO (`eco/price_rule.tcl`) on the base's final database, in the flow variant `fxd_eco`: placed only, or routed and taken to the final views. Its changed nets are routed alone with every other wire held (`ECO_HELD_MODE`), and every net again only where that leaves a violation |
 | `make eco-synth` | the ECO revision's RTL synthesized as the flow does, for the equivalence proof of the ECO netlist |
 | `make eco-count` | what the functional ECO changed against the base database (`scripts/eco_count`; `make eco-count-selftest` must fail on two defects) |
 | `make rc-correlation` | per-layer wire RC fitted to the sign-off extraction of the routed database, against the flow's values (`scripts/rc_correlation`; `make rc-correlation-selftest` must fail on a truncated SPEF) |
@@ -109,14 +109,16 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make reset-x-check` | a four-state Icarus simulation of the final netlist: no control output is unknown after reset (`scripts/reset_x_check`) |
 | `make netlist-bench` | the bench's workload run on the final netlist in Verilator with the kit's Verilog cell models, standing in for the sign-off command's gate-level runs (`scripts/netlist_bench`; `make netlist-bench-selftest` cuts one flop's input, where it must fail) |
 | `make measure` | the targets that the sign-off command does not give: utilization, SLVT share, clock skew and insertion delay at port registers and macros, latency and throughput from the bench, placed instances (`scripts/measure`, `build/measure/measure.csv`) |
-| `make cts-probe PROBE=NAME`, `make clock-arrivals PROBE=NAME` | a side run of the clock-tree stage on the base's placement in the flow variant NAME, with the hooks' switches on the command line (`FXD_GATE_LEAVES`, `FXD_CLOCK_FEEDS`, `FXD_CLOCK_BALANCE`, `FXD_CTS_NO_REPAIR`, `CTS_ARGS`), and the clock arrival under each gate of its database (`scripts/clock_arrivals.tcl`) |
+| `make cts-probe PROBE=NAME`, `make clock-arrivals PROBE=NAME` | a side run of the clock-tree stage on the base's placement in the flow variant NAME, with the hooks' switches on the command line (`FXD_GATE_CLONES=0` for the gates left whole, `FXD_GATE_LEAVES`, `FXD_CLOCK_FEEDS`, `FXD_CLOCK_BALANCE`, `FXD_CTS_NO_REPAIR`, `CTS_ARGS`), and the clock arrival under each gate of its database (`scripts/clock_arrivals.tcl`) |
+| `make clock-slew PROBE=NAME [PROBE_ODB=FILE PROBE_SPEF=FILE]` | clock-pin slew at the typical corner against the specification's 60 ps on a probe's or the flow's database, on placement parasitics or a SPEF (`scripts/clock_slew.tcl`), to judge a tree before routing |
 | `openroad -python -exit scripts/clock_leaves --odb DB` | where the clock tree's cells stand against what they drive: leaf buffers far from their registers, buffers far from their clock gate, and clock nets routed far longer than their pins' half-perimeter |
 | `make selftests` | each of the project's own checks run once on a bad input, where it must fail |
 | `make check-placement`, `make check-floorplan` | the project's own checks of the placed database and the flow settings |
 
 `make ci` took 24 minutes in CI at the last landing and about 26 minutes on a clone of this repository with an
-empty HOME beside run r08. In run r08 at `NUM_CORES` = 10, the flow stages took 2 hours 52 minutes from synthesis
-to GDS (69 minutes of it detailed routing), and the sign-off run 14.5 minutes.
+empty HOME beside run r08. In run r10 at `NUM_CORES` = 10, synthesis to placement took 46 minutes (beside the
+function sign-off), the clock-tree stage 24, global route and repair 29, detailed routing 2 hours 23 minutes and the
+final steps 7; the sign-off run took 34 minutes beside the ECO revision's routing.
 
 The project needs the machine's tools: `signoff` (the project's sign-off; only its SIGNOFF PASS signs the design
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
