@@ -104,7 +104,9 @@ Sign-off
 
 ``signoff run signoff/fxd.toml --record`` on the final database (34 minutes, beside the ECO revision's routing):
 SIGNOFF FAIL, 25 checks passed. Slack and electrical were open (matched by their rows in ``signoff/pending``), and
-clocks failed only on its pending row, which matched no miss any more; the row has been removed.
+clocks failed only on its pending row, which matched no miss any more; the row has been removed. With the
+row removed and the slack and electrical rows given r10's figures, ``signoff run signoff/fxd.toml --only
+clocks,slack,electrical`` on the same database gave clocks PASS (16 of 16) and slack and electrical OPEN.
 
 .. table:: Sign-off, r08 against r10
 
@@ -142,5 +144,5 @@ function sign-off (lock, design, bench, coverage, mutants; ``--only`` run). On r
 route; on placement parasitics the rule's worst setup path read +183.3 ps, into ``g_lane[2].priced_l2``.
 
 ``make eco-final`` on r10's final database then routed the changed nets alone with every other net held as fixed
-shapes (2,519,036 shapes). The router's first pass left 2,024 violations and its second stood at 1,610 when this
-record was written; the fallback routes every net again (72 minutes in r09). The revision has no r10 database yet.
+shapes (2,519,036 shapes). The router's first round went from 2,024 violations after its first pass to 10, and a
+second round was under way when this record was written; the fallback routes every net again (72 minutes in r09). The revision has no r10 database yet.

@@ -11,7 +11,9 @@ The design is **not signed off**. The last whole sign-off is that of run r10 (`r
 `signoff run signoff/fxd.toml --record` on its final database, both modes `func` and `shift`, slow, typical and
 fast corners, extracted parasitics), on the files of commit c3ca93e: SIGNOFF FAIL, with 25 checks passed, slack
 and electrical open with their rows in `signoff/pending`, and clocks failed only because its pending row no longer
-matched a miss (the row is removed since):
+matched a miss. With that row removed, `signoff run signoff/fxd.toml --only clocks,slack,electrical` on the same
+database gave clocks PASS and slack and electrical OPEN, so every miss of r10 now stands on a pending row; one whole
+run with the updated rows has not been made:
 
 - slack: setup -22.2 ps at SS (16 endpoints, TNS -0.16 ns; the hash into lane 3's dictionary address pins), hold
   -8.3 ps at SS (3 endpoints, scan inputs fed from `scan_in` ports), -1.9 ps at TT, +0.1 ps at FF;
@@ -44,8 +46,8 @@ section ECO revision), nine flops in place of three: the r09 path merged four la
 in one cycle. The patched RTL passes the ECO bench, coverage and mutants; on r10's global-route database the ECO
 script places 114 cells (9 flops on existing leaf nets and chains, none moved or resized) with the rule's worst
 setup path at +183 ps on placement parasitics (a probe, not a sign-off). The revision has not yet been routed or
-signed off on r10: its changed nets, routed alone with the rest held (`ECO_HELD_MODE`), stood at 1,610 violations
-in the router's second pass when this commit was made. Hand-off views of both revisions are built by
+signed off on r10: its changed nets, routed alone with the rest held (`ECO_HELD_MODE`), were down to 10 violations
+after the router's first round when this commit was made. Hand-off views of both revisions are built by
 `make handoff`.
 
 RTL freeze is declared: the RTL is frozen from run r05 on. A change to the RTL after freeze needs a reason from a
