@@ -43,6 +43,8 @@ final:
 # then the flow's final report and GDS steps, in the flow variant eco.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/fxd/$(ECO_VARIANT)
+# Setup margin of the repair (ps), which the routing of the changed nets may take back in part
+ECO_SETUP_MARGIN = 10
 
 # The design's final database: the flow's (the timing ECO's database is not yet signed off, runs/r09-eco-changed-nets.rst)
 FINAL_RESULTS = $(FLOW_RESULTS)
@@ -54,8 +56,8 @@ eco: final
 eco-build:
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		FXD_ECO_FROM=$(FLOW_RESULTS)
-	$(call eco_route,$(ECO_VARIANT),$(ECO_RESULTS),6_0_eco_groute.odb,6_0_eco.sdc,eco.rpt,$(ECO_ROUTE_MODE),)
+		FXD_ECO_FROM=$(FLOW_RESULTS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
+	$(call eco_route,$(ECO_VARIANT),$(ECO_RESULTS),6_0_eco_groute.odb,6_0_eco.sdc,eco.rpt,$(ECO_HELD_MODE),$(ECO_ROUTE_MODE))
 	python3 scripts/flow_stamp eco-save --base $(FLOW_RESULTS) --results $(ECO_RESULTS)
 
 # Detailed routing of an ECO (flow/eco_route.py), then fillers, the fill-stage database and the flow's final report
@@ -68,7 +70,7 @@ eco-build:
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/fxd
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/fxd
 ECO_ROUTE_MODE = --reroute-all --end-iter 64
-ECO_HELD_MODE = --rounds 3 --end-iter 24
+ECO_HELD_MODE = --rounds 3 --end-iter 10
 ECO_ROUTER = openroad -python -exit flow/eco_route.py --threads $(NUM_CORES) --antenna-iter 5
 define eco_route
 	mkdir -p $(ECO_LOGS)/$(1) $(ECO_REPORTS)/$(1)

@@ -93,6 +93,21 @@ set cells_before [llength [$block getInsts]]
 # repair.
 global_route -start_incremental
 
+# Slew and capacitance first. The routed wires of some placement-stage buffers' nets (the scan enable's and scan
+# links among them) load them past the Liberty limit of 320 ps at the slow corner, which the flow's repair read on
+# estimated wires did not see (run r10: 153 pins at SS, 18 at FF). repair_design sizes each such driver up, and
+# buffers the net where that is not enough.
+puts $report [fxd_eco_drv "routed, before repair"]
+log_cmd repair_design -slew_margin 5 -verbose
+puts $report [fxd_eco_drv "after slew and capacitance repair"]
+# repair_design reads the nets that it did not change from the routed base's parasitics, but some it leaves over
+# the limit (run r10: 27 pins), sizing their drivers no further and buffering none
+set line "ECO slew: [fxd_eco_slew_fix $block $reports BUFx4f_ASAP7_75t_R]"
+puts $line
+puts $report $line
+puts $report [fxd_eco_drv "after the drivers left over were sized up or buffered"]
+fxd_eco_step "electrical repair"
+
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]
 set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0}]
 # Setup by sizing, threshold-voltage swap and pin swap only: rebuffering and cloning need the global routes of the

@@ -75,3 +75,121 @@ proc fxd_eco_slack {label} {
   puts $line
   return $line
 }
+
+# Pins over their slew limit and capacitance limit at any corner
+proc fxd_eco_drv {label} {
+  set line [format "ECO %s: %d slew, %d capacitance violations" $label [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+  puts $line
+  return $line
+}
+
+# The pins over their slew limit at any corner, from the timer's report, which is kept in the given file
+proc fxd_eco_slew_pins {file} {
+  report_check_types -max_slew -violators > $file
+  set stream [open $file]
+  set pins {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line - name]} {
+      lappend pins $name
+    } elseif {[string match "*VIOLATED*" $line]} {
+      close $stream
+      error "ECO: unparsed line in $file: $line"
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+
+# The nets of the given pins, each with the pins that it loads among them
+proc fxd_eco_pin_nets {names} {
+  set nets [dict create]
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "ECO: the slew report names $name, which is not one pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      error "ECO: pin $name is on no net"
+    }
+    dict lappend nets [get_full_name $net] $name
+  }
+  return $nets
+}
+
+# The strongest cell of the same function and threshold voltage as the given one, with at most 2.5 times its area
+# and none of the flow's excluded drive strengths; the given cell where there is none
+proc fxd_eco_stronger {ref} {
+  if {![regexp {^([A-Za-z0-9]+?)x(\d+)([a-z]*)_ASAP7_75t_([A-Z]+)$} $ref - base drive suffix vt]} {
+    return $ref
+  }
+  set area [get_property [lindex [get_lib_cells */$ref] 0] area]
+  set best $ref
+  set best_area $area
+  foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
+    set name [get_property $cell name]
+    if {![regexp "^${base}x\\d+\[a-z\]*_ASAP7_75t_$vt\$" $name] || [string match "*x1p*" $name] \
+        || [string match "*xp*" $name]} {
+      continue
+    }
+    set cell_area [get_property $cell area]
+    if {$cell_area > $best_area && $cell_area <= 2.5 * $area} {
+      set best $name
+      set best_area $cell_area
+    }
+  }
+  return $best
+}
+
+# Slew that repair_design leaves, on nets whose routed wires it does not read as over the limit: size each driver
+# up, then give the loads that are still over a buffer of their own at their centre. Returns a line of counts.
+proc fxd_eco_slew_fix {block reports buffer} {
+  set nets [fxd_eco_pin_nets [fxd_eco_slew_pins $reports/eco_slew_1.rpt]]
+  set resized 0
+  set undriven 0
+  dict for {name loads} $nets {
+    set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      incr undriven
+      continue
+    }
+    set inst [get_cells -of_objects $drivers]
+    set ref [get_property $inst ref_name]
+    set stronger [fxd_eco_stronger $ref]
+    if {$stronger ne $ref && [replace_cell $inst $stronger]} {
+      puts "ECO slew: [get_full_name $inst] $ref to $stronger"
+      incr resized
+    }
+  }
+  set nets [fxd_eco_pin_nets [fxd_eco_slew_pins $reports/eco_slew_2.rpt]]
+  set buffered 0
+  dict for {name loads} $nets {
+    set xs 0
+    set ys 0
+    foreach load $loads {
+      set inst [$block findInst [string range $load 0 [expr {[string last "/" $load] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO: no instance for pin $load"
+      }
+      lassign [$inst getLocation] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set count [llength $loads]
+    set x [expr {$xs / double($count) / $dbu}]
+    set y [expr {$ys / double($count) / $dbu}]
+    if {$count == 1} {
+      insert_buffer -buffer_cell $buffer -load_pins $loads -location [list $x $y] -buffer_name eco_slew_buf \
+        -net_name eco_slew_net
+    } else {
+      insert_buffer -buffer_cell $buffer -net $name -load_pins $loads -location [list $x $y] \
+        -buffer_name eco_slew_buf -net_name eco_slew_net
+    }
+    puts "ECO slew: $name, $count loads over the limit given a buffer at [format {%.1f %.1f} $x $y] um"
+    incr buffered
+  }
+  set left [llength [fxd_eco_slew_pins $reports/eco_slew_3.rpt]]
+  return "[dict size $nets] nets still over after $resized drivers sized up ($undriven without one driver), $buffered given a buffer; $left pins over the slew limit after"
+}
