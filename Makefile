@@ -43,11 +43,11 @@ final:
 # then the flow's final report and GDS steps, in the flow variant eco.
 ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/fxd/$(ECO_VARIANT)
-# Setup margin of the repair (ps), which the routing of the changed nets may take back in part
-ECO_SETUP_MARGIN = 10
+# Setup margin of the repair (ps): routing every net again took back 27 ps of setup in r09 (runs/r09-eco-changed-nets.rst)
+ECO_SETUP_MARGIN = 40
 
-# The design's final database: the flow's (the timing ECO's database is not yet signed off, runs/r09-eco-changed-nets.rst)
-FINAL_RESULTS = $(FLOW_RESULTS)
+# The design's final database: the timing ECO's, made from the flow's
+FINAL_RESULTS = $(ECO_RESULTS)
 
 # It is kept while the base's final stage and the ECO's scripts are unchanged in content.
 eco: final
@@ -57,15 +57,16 @@ eco-build:
 	rm -rf $(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		FXD_ECO_FROM=$(FLOW_RESULTS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
-	$(call eco_route,$(ECO_VARIANT),$(ECO_RESULTS),6_0_eco_groute.odb,6_0_eco.sdc,eco.rpt,$(ECO_HELD_MODE),$(ECO_ROUTE_MODE))
+	$(call eco_route,$(ECO_VARIANT),$(ECO_RESULTS),6_0_eco_groute.odb,6_0_eco.sdc,eco.rpt,$(ECO_ROUTE_MODE),)
 	python3 scripts/flow_stamp eco-save --base $(FLOW_RESULTS) --results $(ECO_RESULTS)
 
 # Detailed routing of an ECO (flow/eco_route.py), then fillers, the fill-stage database and the flow's final report
 # and GDS steps. With every other net's wire held, the timing ECO of r08 stalled at 142 violations between its
 # changed nets and the held wires, and released held nets could not be routed on their stored guides
 # (runs/r09-eco-changed-nets.rst), so the stage strips every signal wire and routes all nets again on their
-# guides. The functional ECO, whose changed nets are few, routes them alone with the rest held, and all nets again
-# only where that leaves a violation.
+# guides. The held mode (ECO_HELD_MODE) fared no better on r10's functional ECO: its 543 changed nets stood at 10
+# violations from the eighth pass, and the seven held nets that those named were rejected on their stored guides
+# (DRT-0218; runs/r11-timing-eco.rst), so the functional ECO routes all nets again too.
 # $(call eco_route,VARIANT,RESULTS,GLOBALLY ROUTED DATABASE,SDC,REPORT,MODE,FALLBACK MODE OR EMPTY)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/fxd
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/fxd
@@ -105,10 +106,10 @@ define handoff_copy
 	ls -l $(HANDOFF)/$(1)
 endef
 
-views-slow views-fast: views-%: final
-	$(ORFS) $(VIEWS) FXD_VIEWS_DIR=$(HANDOFF)/fxd FXD_VIEWS_NAME=fxd RUN_LOG_NAME_STEM=7_views_$* CORNERS=$*
+views-slow views-fast: views-%: eco
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) $(VIEWS) FXD_VIEWS_DIR=$(HANDOFF)/fxd FXD_VIEWS_NAME=fxd RUN_LOG_NAME_STEM=7_views_$* CORNERS=$*
 
-handoff-fxd: final views-slow views-fast
+handoff-fxd: eco views-slow views-fast
 	$(call handoff_copy,fxd,$(FINAL_RESULTS))
 
 # The ECO revision's views, from its final database (make eco-final)
@@ -294,7 +295,7 @@ ECO_BASE_ODB = $(FINAL_RESULTS)/6_final.odb
 ECO_RULE_NETLIST = $(CURDIR)/build/eco/price_rule.v
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_FUNCTION_VARIANT)
 
-eco-function: final eco-rtl
+eco-function: eco eco-rtl
 	$(ECO_ORFS) run-yosys RUN_YOSYS_ARGS="-c $(CURDIR)/eco/price_rule_synth.tcl" FXD_ECO_RTL=$(CURDIR)/$(ECO_RTL) \
 		FXD_ECO_PORTS=$(CURDIR)/eco/price_rule_ports.sv FXD_ECO_NETLIST=$(ECO_RULE_NETLIST) > build/eco/price_rule_synth.log \
 		|| (tail -20 build/eco/price_rule_synth.log; exit 1)
@@ -306,15 +307,15 @@ eco-function: final eco-rtl
 ECO_ROUTE = 0
 
 # It is kept while the base's final stage, the ECO's scripts and the RTL are unchanged in content.
-eco-final: final
-	python3 scripts/flow_stamp eco-check --eco fxd_eco --base $(FLOW_RESULTS) --results $(ECO_FUNCTION_RESULTS) \
+eco-final: eco
+	python3 scripts/flow_stamp eco-check --eco fxd_eco --base $(FINAL_RESULTS) --results $(ECO_FUNCTION_RESULTS) \
 		|| $(MAKE) --no-print-directory eco-final-build
 
 eco-final-build:
 	$(MAKE) --no-print-directory eco-function ECO_ROUTE=1
 	$(call eco_route,$(ECO_FUNCTION_VARIANT),$(ECO_FUNCTION_RESULTS),price_rule_groute.odb,price_rule.sdc,price_rule.rpt,\
-		$(ECO_HELD_MODE),$(ECO_ROUTE_MODE))
-	python3 scripts/flow_stamp eco-save --eco fxd_eco --base $(FLOW_RESULTS) --results $(ECO_FUNCTION_RESULTS)
+		$(ECO_ROUTE_MODE),)
+	python3 scripts/flow_stamp eco-save --eco fxd_eco --base $(FINAL_RESULTS) --results $(ECO_FUNCTION_RESULTS)
 
 # The patched RTL synthesized as the flow does, which the ECO's sign-off compares the ECO netlist with
 eco-synth: eco-rtl

@@ -37,4 +37,5 @@ puts "ECO: wrote $out/6_1_fill.odb"
 fxd_eco_extract $out/eco_final.spef
 set report [open $::env(FXD_ECO_REPORT) a]
 puts $report [fxd_eco_slack "routed"]
+puts $report [fxd_eco_drv "routed"]
 close $report

@@ -20,4 +20,5 @@ is the worst hold slack, and area is the standard-cell area with macros.
    r08   2026-12-23  GDS, sign-off      -86.2       -0.87       -59.0    0           0      13,811 cells, 61.6% utilization
    r09   2026-12-23  ECO GDS, sign-off  -497.1 eco  -1.96 eco   -60.5    0           0 eco  fxd_eco: 90 cells added to r08
    r10   2026-12-24  GDS, sign-off      -22.2       -0.16       -8.3     0           0      100,208 cells, 64.6% utilization
+   r11   2026-12-24  timing ECO, GDS    +27.5       0           +8.7     n/a         0      100,558 cells, 64.7% utilization
    ====  ==========  =================  ==========  ==========  =======  ==========  =====  ===============================

@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/asap7/fxd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fxd/base/6_final.odb"
-gds = "build/flow/results/asap7/fxd/base/6_final.gds"
+odb = "build/flow/results/asap7/fxd/eco/6_final.odb"
+gds = "build/flow/results/asap7/fxd/eco/6_final.gds"
 
 # SRAM macros: the kit's views, with models of our own where the kit has none
 [[macro]]

@@ -85,7 +85,7 @@ reason = "the reject event's layout in the specification holds these bits at zer
 
 # Macros, clock tree, ports and outline of the base's routed database stay as they are
 [frozen]
-start = "build/flow/results/asap7/fxd/base/6_final.odb"
+start = "build/flow/results/asap7/fxd/eco/6_final.odb"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["u_decision.u_price_rule.*"]
-reason = "the price rule's three new flops are added as sinks of existing leaf nets of the clk_core tree"
+reason = "the price rule's nine new flops are added as sinks of existing leaf nets of the clk_core tree"

@@ -7,48 +7,36 @@ with ten SRAM macros: four dictionary copies, the group descriptors, the message
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The last whole sign-off is that of run r10 (`runs/r10-gate-split-tree.rst`;
-`signoff run signoff/fxd.toml --record` on its final database, both modes `func` and `shift`, slow, typical and
-fast corners, extracted parasitics), on the files of commit c3ca93e: SIGNOFF FAIL, with 25 checks passed, slack
-and electrical open with their rows in `signoff/pending`, and clocks failed only because its pending row no longer
-matched a miss. With that row removed, `signoff run signoff/fxd.toml --only clocks,slack,electrical` on the same
-database gave clocks PASS and slack and electrical OPEN, so every miss of r10 now stands on a pending row; one whole
-run with the updated rows has not been made:
+The design is **not signed off**. The last whole sign-off is that of run r11 (`runs/r11-timing-eco.rst`), the
+timing ECO on r10's routed database, which is now the base design's final database: `signoff run signoff/fxd.toml
+--record` (both modes `func` and `shift`, slow, typical and fast corners, extracted parasitics) on the database that
+`make eco` built from the files of this commit gave SIGNOFF FAIL, 26 checks passed. Slack passed every item and
+failed only because its two pending rows no longer matched a miss; they have been removed, so the one item left is
+electrical, open on its row in `signoff/pending`:
 
-- slack: setup -22.2 ps at SS (16 endpoints, TNS -0.16 ns; the hash into lane 3's dictionary address pins), hold
-  -8.3 ps at SS (3 endpoints, scan inputs fed from `scan_in` ports), -1.9 ps at TT, +0.1 ps at FF;
-- electrical: slew 441 ps against 320 ps at SS, 153 pins, on the scan enable's and scan links' nets; no clock pin;
-- clocks: clock-pin slew 31.8 ps at TT against 60 ps (r08: 313.3 ps, 277 pins over), and the port-register skew
-  passes.
+- slack: setup +27.5 ps at SS (r10: -22.2 ps), hold +8.7 ps at FF (r10: -8.3 ps at SS); met in both modes at
+  every corner;
+- electrical: slew 331 ps against 320 ps at FF on 31 pins, and 325 ps at SS on one pin (r10: 441 ps, 153 pins).
+  30 of those pins are the scan enable inputs of the group contexts' clock gates, on two nets of 69 and 71 loads
+  that the ECO's routing of every net left over the limit at the fast corner; the ECO's own session read one pin
+  over there. Its fix is a second ECO round (about two hours of routing), not run;
+- clocks: clock-pin slew 31.9 ps at TT against 60 ps, port-register skew 35.6 ps against 58.8 ps at SS;
+- gatesim, rtl, equiv, power (91.93 mW on the workload), IR drop (2.87%), DRC, LVS and routing pass.
 
-r10 splits each clock gate by its registers' placement before the tree is built (203 gates of the netlist into
-2,081, each at its group of at most 16 registers within 20 um, `flow/cts_pre.tcl`). That removed the cause of r08's
-clock and most of its hold misses: leaf buffers far from their registers and the unbuffered branch nets that the
-clock hook's leaf split left across a gate's registers. gatesim, rtl, equiv, power (91.9 mW on the workload), IR
-drop (2.87%), DRC, LVS and routing pass. Detailed routing converged to 0 violations in 9 passes, in 2 hours 23
-minutes (r08: 69 minutes; its first two passes ran beside side runs that took five more threads than the machine
-has, and its passes were slower with the 4,800 more clock nets).
+The timing ECO (`make eco`) repairs slew and capacitance, then setup with a margin of 40 ps and hold, on the routed
+base's extracted parasitics, and routes every net again on its guides (0 violations after 8 passes, 1 hour 58
+minutes at 14 threads). r10 had split each clock gate by its registers' placement before the tree
+(`runs/r10-gate-split-tree.rst`), which removed r08's clock-slew and most of its hold misses.
 
-The timing ECO on the routed database (`make eco`) repaired r08 to setup -3.6 ps and hold +4.5 ps before routing,
-and to -30.9 ps and -1.2 ps routed again on every net; it has not been run on r10. Its first form failed drc
-because the session extracted its wires before writing them, without the router's patches
-(`runs/r09-eco-changed-nets.rst`); the ECO stages now extract only after writing and route in a session of their
-own (`flow/eco_route.py`). Routing the changed nets alone, with every other wire held as fixed shapes, works on a
-small change (60 nets, 0 violations, every held wire unchanged) but stalled at 142 violations on the timing ECO's
-3,658 nets, so the timing ECO routes every net again.
-
-The ECO revision `fxd_eco` (price required only for limit and stop-limit orders) was last built and signed off on
-r08's routed database (run r09, `runs/r09-eco-changed-nets.rst`): 90 cells added, none moved or resized, every net
-routed again to 0 violations; SIGNOFF FAIL with slack (setup -497.1 ps on the rule's own path), clocks and
-electrical failed, equiv, rtl, frozen, drc, lvs, routing, gatesim, power and IR passing. Since then the rule keeps
-its flags per lane, beside each dictionary, with the way hit entering last (Funen-FXD decoder specification,
-section ECO revision), nine flops in place of three: the r09 path merged four lanes' late hits through five gates
-in one cycle. The patched RTL passes the ECO bench, coverage and mutants; on r10's global-route database the ECO
-script places 114 cells (9 flops on existing leaf nets and chains, none moved or resized) with the rule's worst
-setup path at +183 ps on placement parasitics (a probe, not a sign-off). The revision has not yet been routed or
-signed off on r10: its changed nets, routed alone with the rest held (`ECO_HELD_MODE`), were down to 10 violations
-after the router's first round when this commit was made. Hand-off views of both revisions are built by
-`make handoff`.
+The ECO revision `fxd_eco` (price required only for limit and stop-limit orders) was last routed and signed off on
+r08's database (run r09, `runs/r09-eco-changed-nets.rst`): SIGNOFF FAIL with slack (setup -497.1 ps on the rule's own
+path), clocks and electrical failed. Since then the rule keeps its flags per lane, beside each dictionary, with the
+way hit entering last (Funen-FXD decoder specification, section ECO revision), nine flops in place of three. On
+r11's final database the ECO script places 114 cells (9 flops, each on an existing leaf net of the `clk_core` tree
+and in an existing scan chain) and moves or resizes none, with 547 nets to route. The revision has not been routed
+or signed off on r10 or r11: routing every net again takes about two hours here, and routing the changed nets alone
+with the other wires held stood at 10 violations on r10 (`runs/r11-timing-eco.rst`). Its rows in `signoff/pending`
+still carry r09's figures. Hand-off views of both revisions are built by `make handoff`.
 
 RTL freeze is declared: the RTL is frozen from run r05 on. A change to the RTL after freeze needs a reason from a
 report, a review finding or a failing test, and names that reason (Funen-FXD decoder specification, section RTL
@@ -59,31 +47,32 @@ cycles, as the command notes). The core outline is fixed at 242.784 x 151.200 um
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | -22.2 ps, 16 endpoints, TNS -0.16 ns (extracted); +1.0 ps at global route in the stage's session, -162.6 ps on its saved database routed again in a fresh session | r10 |
-| hold, every mode and corner | slack >= 0 | -8.3 ps at SS (3 endpoints), -1.9 ps at TT (1), +0.1 ps at FF | r10 |
-| clock slew at registers | <= 60 ps | 31.8 ps at TT, no clock pin over | r10 |
-| electrical slew | <= 320 ps | 441 ps at SS, 153 pins over, scan enable and scan link nets | r10 |
-| port-register skew, clk_core | within 58.8 ps of the mean | sign-off's port skew check passes (r10); by `make measure` 37.4 ps (slow), 26.3 ps (fast) on r08, not run on r10 | r10, r08 |
-| ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r10, bench `workload` on the RTL |
-| latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r10, bench `workload` on the RTL |
-| bench on the final netlist | passes | sign-off's gate-level runs pass (r10); `make netlist-bench` passed on r08, not run on r10 | r10, r08 |
-| power on the workload | recorded | 91.91 mW, 57.95 mW of it the macros' Liberty estimate, 20.29 mW clock | r10 |
-| static IR drop per rail | <= 3% | 2.87% (20.1 mV) | r10 |
+| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | +27.5 ps (extracted), TT +141.7 ps, FF +193.4 ps; r10 before the timing ECO: -22.2 ps, 16 endpoints | r11 |
+| hold, every mode and corner | slack >= 0 | +8.7 ps at FF, +16.9 ps at TT, +22.7 ps at SS, both modes | r11 |
+| clock slew at registers | <= 60 ps | 31.9 ps at TT, no clock pin over | r11 |
+| electrical slew | <= 320 ps | 331 ps at FF (31 pins, 30 of them clock gates' scan enables), 325 ps at SS (1 pin); r10: 441 ps, 153 pins | r11 |
+| port-register skew, clk_core | within 58.8 ps of the mean | 35.6 ps at SS, 19.1 ps at FF (sign-off's port skew check and `make measure` agree) | r11 |
+| ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r11, bench `workload` on the RTL |
+| latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r11, bench `workload` on the RTL |
+| bench on the final netlist | passes | sign-off's gate-level runs pass; `make netlist-bench`: NETBENCH | r11 |
+| power on the workload | recorded | 91.93 mW, 57.95 mW of it the macros' Liberty estimate, 20.29 mW clock | r11 |
+| static IR drop per rail | <= 3% | 2.87% (20.1 mV) on VDD, 2.18% on VSS | r11 |
 | starting utilization | 53% | 53.33% | r08 |
-| final utilization | recorded | 64.62% | r10 |
+| final utilization | recorded | 64.70% | r11 |
 | outline | about 1.6:1 | core 242.784 x 151.200 um (1.61:1), die 247.104 x 155.520 um | r08 |
-| SLVT share of cells | <= 28% | 7.39% | r08 |
-| placed instances | about 50,000 | 100,208 placed cells with the 10 macros (2,081 clock gates, 6,836 hold buffers at the tree) | r10 |
-| signal routing layers | M1 to M7 | M2 to M7; 0 violations after detailed route | r10 |
-| DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r10 |
-| coverage | >= 90% of lines and branches | 100% of lines, 100% of branches | r10 |
+| SLVT share of cells | <= 28% | 7.11% | r11 |
+| placed instances | about 50,000 | 100,558 placed cells with the 10 macros (2,081 clock gates; 350 cells added by the timing ECO) | r11 |
+| signal routing layers | M1 to M7 | M2 to M7; 0 violations after the timing ECO's routing | r11 |
+| DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r11 |
+| coverage | >= 90% of lines and branches | 100% of lines, 100% of branches | r11 |
 | ECO revision: setup at SS | slack >= 0 | -497.1 ps, 25 endpoints, TNS -1.96 ns, with the rule's flags in one pair (the price rule's path); the per-lane rule now committed read +183 ps on placement parasitics of r10's global-route database, not routed | r09, r10 probe |
 | ECO revision: hold | slack >= 0 | -60.5 ps at FF (68 endpoints) | r09 |
 | ECO revision: netlist equal to the patched RTL | proved | equiv and rtl pass | r09 |
 | ECO revision: changed cells | <= 200 moved or resized; new flops on leaf nets and chains | 0 moved or resized, 90 added (3 flops on existing leaf nets and chains) | r09 |
+| ECO revision: changed cells, per-lane rule | <= 200 moved or resized; new flops on leaf nets and chains | 0 moved or resized, 114 added (9 flops, each on an existing leaf net and chain; `make eco-count` passes), placed, not yet routed | r11 script |
 | ECO revision: DRC, LVS, routing | the specification's limits | pass | r09 |
 
-The picture shows the routed design of r10, cells coloured by unit (blue ingress and tokenizer, green lanes, red
+The picture shows the routed design of r11, cells coloured by unit (blue ingress and tokenizer, green lanes, red
 group engine, orange decision, record builder and egress, purple register port, grey cells that synthesis renamed)
 and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 
@@ -94,9 +83,9 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make ci` | the test command: sign-off of the sources and bench (lock, design, bench, coverage, mutants), the flow through global placement with its checks, the self-tests of the project's own checks, and the early sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | flow stages (ORFS in `build/flow/`, `NUM_CORES` = 4 by default) |
 | `make final` | every stage to the final database and GDS; a stage whose inputs are unchanged in content is kept (`scripts/flow_stamp`) |
-| `make eco` | the timing ECO on the routed database, written to the flow variant `eco`: repair on the base's extracted parasitics (`flow/eco.tcl`), detailed routing (`flow/eco_route.py`), fillers and the fill-stage database (`flow/eco_finish.tcl`), then the flow's final report and GDS steps; kept while the base and its scripts are unchanged in content. The routing strips every signal wire and routes all nets again on their guides; `ECO_ROUTE_MODE="--rounds 3 --end-iter 24"` routes the changed nets alone with every other wire held, which did not converge on this ECO's 3,658 nets (`runs/r09-eco-changed-nets.rst`) |
+| `make eco` | the timing ECO on the routed database, written to the flow variant `eco`, whose database is the base design's final one: slew and capacitance repair, then setup with a margin of 40 ps (`ECO_SETUP_MARGIN`) and hold, on the base's extracted parasitics (`flow/eco.tcl`); detailed routing of every net again on its guides (`flow/eco_route.py`); fillers and the fill-stage database (`flow/eco_finish.tcl`); then the flow's final report and GDS steps. Kept while the base and its scripts are unchanged in content. `ECO_ROUTE_MODE="--rounds 3 --end-iter 10"` routes the changed nets alone with every other wire held, which converged neither on r08's timing ECO nor on r10's functional ECO (`runs/r11-timing-eco.rst`) |
 | `make eco-rtl` | the ECO revision's RTL: a copy of `rtl/` with `eco/rtl.patch` applied, in `build/eco/rtl` |
-| `make eco-function`, `make eco-final` | the functional ECO (`eco/price_rule.tcl`) on the base's final database, in the flow variant `fxd_eco`: placed only, or routed and taken to the final views. Its changed nets are routed alone with every other wire held (`ECO_HELD_MODE`), and every net again only where that leaves a violation |
+| `make eco-function`, `make eco-final` | the functional ECO (`eco/price_rule.tcl`) on the base's final database (the timing ECO's), in the flow variant `fxd_eco`: placed only, or routed and taken to the final views, every net routed again as in the timing ECO |
 | `make eco-synth` | the ECO revision's RTL synthesized as the flow does, for the equivalence proof of the ECO netlist |
 | `make eco-count` | what the functional ECO changed against the base database (`scripts/eco_count`; `make eco-count-selftest` must fail on two defects) |
 | `make rc-correlation` | per-layer wire RC fitted to the sign-off extraction of the routed database, against the flow's values (`scripts/rc_correlation`; `make rc-correlation-selftest` must fail on a truncated SPEF) |
@@ -117,22 +106,27 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make selftests` | each of the project's own checks run once on a bad input, where it must fail |
 | `make check-placement`, `make check-floorplan` | the project's own checks of the placed database and the flow settings |
 
-`make ci` took 24 minutes in CI at the last landing and about 26 minutes on a clone of this repository with an
-empty HOME beside run r08. In run r10 at `NUM_CORES` = 10, synthesis to placement took 46 minutes (beside the
-function sign-off), the clock-tree stage 24, global route and repair 29, detailed routing 2 hours 23 minutes and the
-final steps 7; the sign-off run took 34 minutes beside the ECO revision's routing.
+`make ci` took 43 minutes (2,584 s) in CI at the last landing, against an aim of 20 and a bar of 30. Of that, global
+placement (`3_3_place_gp`, timing- and routability-driven) takes 31 minutes, at about two threads whatever
+`NUM_CORES` is (r10: 30 minutes 51 seconds at 10 threads, 197% CPU); synthesis takes 6 and the floorplan 3, and the
+function sign-off runs beside them. The bar is not met, and no change to it has been made: the flow's placement
+settings are what the checks are meant to judge. In run r11 at `NUM_CORES` = 14, the timing ECO's repair took 10
+minutes, its routing of every net 1 hour 58 minutes, and the final report and GDS 9; the sign-off run took 30
+minutes.
 
 The project needs the machine's tools: `signoff` (the project's sign-off; only its SIGNOFF PASS signs the design
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
 Verilog. `.ci/run` installs the Debian packages that the checks use.
 
-Open items are in `signoff/pending`, one row each with its figure and cause; `runs/r08-balanced-tree.rst` gives the
-last whole sign-off of the base, `runs/r09-eco-changed-nets.rst` that of the ECO revision and the ECO stages' routing, `runs/r05-first-signoff.rst` the first, and `runs/r06-clock-leaves-rc.rst` and
-`runs/r07-clock-tree-probes.rst` the runs between. No row is listed as the command's fault. Not yet done: the
-clock tree's fix (leaf buffers at their registers, buffered feeds for the leaf copies, no unbuffered clock net
-across a dictionary), the fix of the dictionary address path (a register stage on the lane side or a floorplan
-change), a timing ECO database that signs off, a functional ECO that meets timing and routes only its changed
-nets, the scan flush's capture, and the reset check with each reset alone. Release 1.0's notes are in
+Open items are in `signoff/pending`, one row each with its figure and cause; `runs/r11-timing-eco.rst` gives the
+last whole sign-off of the base, `runs/r10-gate-split-tree.rst` and `runs/r08-balanced-tree.rst` the ones before,
+`runs/r09-eco-changed-nets.rst` that of the ECO revision, `runs/r05-first-signoff.rst` the first, and
+`runs/r06-clock-leaves-rc.rst` and `runs/r07-clock-tree-probes.rst` the runs between. No row is listed as the
+command's fault. Not yet done: the electrical slew of the clock gates' scan enable nets at the fast corner (a second
+timing ECO round), the ECO revision routed and signed off on r11's database, one whole sign-off run confirming
+SIGNOFF OPEN with the updated rows (the `--only slack,electrical` run gave slack PASS and electrical OPEN), the
+flow's own timing view at global route against sign-off (r10's saved global-route database read -162.6 ps in a fresh
+session), the scan flush's capture, and the reset check with each reset alone. Release 1.0's notes are in
 `doc/release_notes.rst`; neither revision is signed off.
 
 The mutation check passes (28 of 30 mutants caught over all modules, 18 of 20 in control logic). Of the mutants it
