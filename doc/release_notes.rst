@@ -14,31 +14,35 @@ open item below; it is not a tape-out release.
 Verdicts
 ========
 
-``signoff run --release`` (signoff 1.6d), which applies the release bars and fails on any open item, was run on
-both revisions' final databases:
+``signoff run --release`` (signoff 1.6d), which applies the release bars and fails on any open item:
 
-- ``fxd``: SIGNOFF FAIL, 26 checks passed; slack, clocks and electrical failed, each an open item below.
-- ``fxd_eco``: SIGNOFF FAIL, 26 checks passed; slack, clocks and electrical failed, and record, since that run came
-  before the revision's first recorded sign-off.
+- ``fxd`` on run r11's final database (the timing ECO's, ``runs/r11-timing-eco.rst``): started, and its verdict was lost with
+  the build folder before it was read; no release verdict of r11 is recorded.
+- ``fxd_eco``: run on run r09's database only (SIGNOFF FAIL, 26 checks passed; slack, clocks, electrical and record
+  failed). The revision has not been routed on r11's database, so no release run of it stands for 1.0.
 
-Those release runs were made on r08's and r09's databases. The ordinary sign-off runs gave:
+The ordinary sign-off runs (``--record``) gave:
 
-- ``fxd`` (run r10, ``runs/r10-gate-split-tree.rst``, the design's final database now): SIGNOFF FAIL, 25 checks
-  passed; slack and electrical open with their pending rows, and clocks failed only on a pending row that matched
-  no miss any more (removed since). ``--release`` has not been run on r10.
-- ``fxd`` (run r08, ``runs/r08-balanced-tree.rst``): SIGNOFF FAIL, 21 checks passed; slack, clocks and electrical
-  missed.
-- ``fxd_eco`` (run r09, ``runs/r09-eco-changed-nets.rst``): SIGNOFF FAIL; slack, clocks and electrical missed,
+- ``fxd``, run r11: SIGNOFF FAIL, 26 checks passed; slack passed every item and failed only on two pending rows that
+  matched no miss any more (removed since), electrical open with its row. With the rows updated, ``--only
+  slack,electrical`` on the same database gave slack PASS and electrical OPEN.
+- ``fxd``, run r10 (``runs/r10-gate-split-tree.rst``): SIGNOFF FAIL, 25 checks passed; slack and electrical open,
+  clocks failed on a stale row.
+- ``fxd_eco``, run r09 (``runs/r09-eco-changed-nets.rst``): SIGNOFF FAIL; slack, clocks and electrical missed,
   listed in ``signoff/pending``.
 
 What is signed off
 ==================
 
-For both revisions the command's function checks pass (lock, design, bench, coverage, mutants, gatesim, rtl and
-equiv; for ``fxd_eco`` against the patched RTL), as do the layout checks (drc, lvs, routing, grid, placement,
-macros), power and IR drop (91.91 mW on the workload and 2.87% static drop on the base, run r10). On r10 the
-base also passes clocks. ``fxd_eco`` keeps the
-base's macros, clock tree, ports, pin order and outline (the command's frozen check against the base database).
+For the base ``fxd`` (run r11) every check of the command passes but electrical: function (lock, design, bench,
+coverage, mutants, gatesim, rtl, equiv), timing (slack: setup +27.5 ps at SS, hold +8.7 ps at FF, both modes; clocks:
+clock-pin slew 31.9 ps at TT, port-register skew 35.6 ps at SS), layout (drc, lvs, routing, grid, placement, macros),
+power (91.93 mW on the workload) and IR drop (2.87%). The project's own checks on its final netlist pass: scan flush,
+reset X check, measure (17 rows) and the RC correlation; the workload on the final netlist (``make netlist-bench``) was
+started and its result lost with the build folder, so it is not recorded. ``fxd_eco``
+passed its function, layout, power and IR checks on r09 and keeps the base's macros, clock tree, ports, pin order and
+outline (the command's frozen check against the base database); its patched RTL passes the function sign-off
+(lock, design, bench, coverage, mutants) at this commit.
 
 What stays open
 ===============
@@ -48,26 +52,22 @@ What stays open
    ==========================  ======================================  ====================================================
    item                        best figure                             cause
    ==========================  ======================================  ====================================================
-   setup at SS, ``fxd``        -22.2 ps, 16 endpoints (r10)            the register port's hash seed through the lane hash
-                                                                       to lane 3's dictionary address pins, across the lane
-                                                                       channel
-   setup at SS, ``fxd_eco``    -497.1 ps, 25 endpoints (r09)           the price rule's five gates after the lanes' late way
-                                                                       hits; the rule now keeps its flags per lane
-                                                                       (+183 ps on placement parasitics, not yet routed)
-   hold, ``fxd``               -8.3 ps at SS, 3 endpoints (r10)        scan inputs fed from ``scan_in`` ports
+   electrical slew, ``fxd``    331 ps against 320 ps at FF, 31 pins;   the clock gates' scan enable inputs in the group
+                               325 ps at SS, 1 pin (r11)               contexts, on two nets of 69 and 71 loads that the
+                                                                       timing ECO's routing of every net left over; a
+                                                                       second ECO round is needed
+   ``fxd_eco`` on r11          not routed                              its script places 114 cells on r11 (0 moved or
+                                                                       resized); routing every net again takes two hours
+   setup at SS, ``fxd_eco``    -497.1 ps, 25 endpoints (r09)           r09's rule, with five gates after the late way hits;
+                                                                       the rule now keeps its flags per lane
    hold, ``fxd_eco``           -60.5 ps at FF (r09)                    r08's tree, which r09 keeps
-   clock slew, ``fxd_eco``     310.4 ps against 60 ps at TT (r09)      r08's tree; ``fxd`` passes at 31.8 ps (r10)
-   electrical slew             441 ps against 320 ps at SS (r10)       scan enable and scan link nets; in r09, r08's clock
-                                                                       nets (565 ps)
+   clock slew, ``fxd_eco``     310.4 ps against 60 ps at TT (r09)      r08's tree; ``fxd`` passes at 31.9 ps (r11)
+   electrical, ``fxd_eco``     565 ps against 320 ps at SS (r09)       r08's clock nets
    ==========================  ======================================  ====================================================
-
-The timing ECO on r08's routed database reached setup -3.6 ps and hold +4.5 ps before routing (not run on r10), but its database is
-not signed off: routing every net again gives back about 27 ps of setup, and routing the changed nets alone has
-not yet converged (``runs/r09-eco-changed-nets.rst``).
 
 Estimates
 =========
 
 The SRAM macros have typical timing views only: every figure of a path into or out of a macro (the dictionary
-address and read-data paths among them) at SS or FF is an estimate, and the macros' power (57.95 mW of the 91.91
-mW, run r10) is the specification's estimate.
+address and read-data paths among them) at SS or FF is an estimate, and the macros' power (57.95 mW of the 91.93
+mW, run r11) is the specification's estimate.

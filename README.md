@@ -54,7 +54,7 @@ cycles, as the command notes). The core outline is fixed at 242.784 x 151.200 um
 | port-register skew, clk_core | within 58.8 ps of the mean | 35.6 ps at SS, 19.1 ps at FF (sign-off's port skew check and `make measure` agree) | r11 |
 | ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r11, bench `workload` on the RTL |
 | latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r11, bench `workload` on the RTL |
-| bench on the final netlist | passes | sign-off's gate-level runs pass; `make netlist-bench`: NETBENCH | r11 |
+| bench on the final netlist | passes | sign-off's gate-level runs pass; `make netlist-bench` on r11's final netlist was started and its result was lost with the build folder (not recorded) | r11 |
 | power on the workload | recorded | 91.93 mW, 57.95 mW of it the macros' Liberty estimate, 20.29 mW clock | r11 |
 | static IR drop per rail | <= 3% | 2.87% (20.1 mV) on VDD, 2.18% on VSS | r11 |
 | starting utilization | 53% | 53.33% | r08 |
