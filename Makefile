@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 
-.PHONY: synth floorplan place cts route final eco eco-build views-slow views-fast handoff handoff-fxd handoff-fxd_eco flow-ci clean-flow check-placement check-placement-selftest check-floorplan \
+.PHONY: synth floorplan place cts route final eco eco-build views-slow views-fast handoff handoff-fxd handoff-fxd_eco flow-ci clean-flow check-placement check-placement-func check-placement-shift check-placement-selftest check-floorplan \
 	check-floorplan-selftest signoff-early
 
 # Flow stages
@@ -45,6 +45,9 @@ ECO_VARIANT = eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/fxd/$(ECO_VARIANT)
 # Setup margin of the repair (ps): routing every net again took back 27 ps of setup in r09 (runs/r09-eco-changed-nets.rst)
 ECO_SETUP_MARGIN = 40
+# The slew limit that the repair aims at (ps), under the specification's 320 ps, for the wires that routing every net
+# again changes
+ECO_SLEW_TARGET = 300
 
 # The design's final database: the timing ECO's, made from the flow's
 FINAL_RESULTS = $(ECO_RESULTS)
@@ -53,10 +56,20 @@ FINAL_RESULTS = $(ECO_RESULTS)
 eco: final
 	python3 scripts/flow_stamp eco-check --base $(FLOW_RESULTS) --results $(ECO_RESULTS) || $(MAKE) --no-print-directory eco-build
 
+# Sign-off's own extraction of the routed base, for each corner, which the repair reads: the slack and electrical
+# checks on the base's database (-D stage=base). Their verdict is the base's before the ECO and is not judged here;
+# the stage needs only the parasitics that the run writes, and stops without them.
+ECO_SIGNOFF_BASE = build/signoff-base
+ECO_SPEF_DIR = $(CURDIR)/$(ECO_SIGNOFF_BASE)/parasitics
 eco-build:
 	rm -rf $(ECO_RESULTS)
+	signoff run signoff/fxd.toml -D stage=base --only slack,electrical --out $(ECO_SIGNOFF_BASE) \
+		> $(ECO_SIGNOFF_BASE).log 2>&1 || true
+	tail -3 $(ECO_SIGNOFF_BASE).log
+	test -s $(ECO_SPEF_DIR)/SS.spef && test -s $(ECO_SPEF_DIR)/FF.spef
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		FXD_ECO_FROM=$(FLOW_RESULTS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)
+		FXD_ECO_FROM=$(FLOW_RESULTS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) FXD_ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+		ECO_SLEW_TARGET=$(ECO_SLEW_TARGET)
 	$(call eco_route,$(ECO_VARIANT),$(ECO_RESULTS),6_0_eco_groute.odb,6_0_eco.sdc,eco.rpt,$(ECO_ROUTE_MODE),)
 	python3 scripts/flow_stamp eco-save --base $(FLOW_RESULTS) --results $(ECO_RESULTS)
 
@@ -123,17 +136,17 @@ handoff: handoff-fxd handoff-fxd_eco
 # Flow through global placement with its checks, as run in CI
 flow-ci: clean-flow
 	$(ORFS) 3_3_place_gp
-	$(MAKE) --no-print-directory check-placement check-floorplan
+	$(MAKE) --no-print-directory -j3 --output-sync=target check-placement check-floorplan
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/*/asap7/fxd/$(FLOW_VARIANT)
 
 # Placement checks
-check-placement:
-	for mode in func shift; do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placement.tcl RUN_LOG_NAME_STEM=3_3_check_$$mode \
-			ODB_FILE=$(PLACED_ODB) FXD_CHECK_SDC=$(CURDIR)/constraints/fxd_$$mode.sdc || exit 1; \
-	done
+check-placement: check-placement-func check-placement-shift
+
+check-placement-func check-placement-shift: check-placement-%:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placement.tcl RUN_LOG_NAME_STEM=3_3_check_$* \
+		ODB_FILE=$(PLACED_ODB) FXD_CHECK_SDC=$(CURDIR)/constraints/fxd_$*.sdc
 
 check-placement-selftest:
 	@echo "check_placement must fail on constraints that name a missing port"
@@ -163,11 +176,16 @@ signoff-early:
 
 # Sign-off of the sources and bench, with coverage and mutants
 SIGNOFF_FUNCTION_OUT = build/signoff-function
+# Cores of the function sign-off. Beside the flow in CI it takes 8 of the machine's 15 and leaves the flow its 4 and
+# the placer's timing repair a core of its own: with every core taken by the mutants, global placement took 31
+# minutes in CI (r10), and 18.5 alone (r12).
+SIGNOFF_CORES = 8
 
 signoff-function:
-	signoff run signoff/fxd.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)
+	signoff run signoff/fxd.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)
 	$(MAKE) --no-print-directory eco-rtl
-	signoff run signoff/fxd_eco.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION_OUT)-eco
+	signoff run signoff/fxd_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+		--out $(SIGNOFF_FUNCTION_OUT)-eco
 
 # Gate-level checks of the final netlist, and the targets that the sign-off run does not measure
 FINAL_NETLIST = $(FINAL_RESULTS)/6_final.v
@@ -239,10 +257,12 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-function ci-flow
 	@echo "ci: all checks passed"
 
+# The checks of the placed database side by side: alone, the placement checks took 77 s, the self-tests 135 s and
+# the early sign-off 87 s one after another (r12)
 ci-flow:
-	$(MAKE) --no-print-directory -j1 flow-ci
-	$(MAKE) --no-print-directory -j1 selftests
-	$(MAKE) --no-print-directory -j1 signoff-early
+	$(MAKE) --no-print-directory -j1 clean-flow
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory -j6 --output-sync=target check-placement check-floorplan selftests signoff-early
 
 .PHONY: signoff-function scan-flush reset-x-check measure netlist-bench netlist-bench-eco netlist-bench-selftest netsim-selftest measure-selftest selftests signoff ci ci-flow
 

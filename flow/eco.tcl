@@ -79,7 +79,23 @@ set report [open $reports/eco.rpt w]
 puts $report "Timing ECO on $from/6_final.odb"
 fxd_eco_step "read"
 
-read_spef $from/6_final.spef
+# The routed base's parasitics: sign-off's own extraction of each corner where the stage was given it
+# (FXD_ECO_SPEF_DIR, the parasitics folder of a sign-off run on the base), else the flow's. On r11 the flow's
+# extraction, read for both corners, showed one pin over the slew limit where sign-off read 31 at the fast corner
+# (runs/r11-timing-eco.rst), so the repair reads what sign-off reads.
+if {[info exists ::env(FXD_ECO_SPEF_DIR)] && $::env(FXD_ECO_SPEF_DIR) ne ""} {
+  foreach {corner file} {slow SS.spef fast FF.spef} {
+    set spef $::env(FXD_ECO_SPEF_DIR)/$file
+    if {![file exists $spef]} {
+      error "ECO: no sign-off extraction $spef"
+    }
+    read_spef -corner $corner $spef
+    puts $report "ECO parasitics: $corner from $spef"
+  }
+} else {
+  read_spef $from/6_final.spef
+  puts $report "ECO parasitics: both corners from $from/6_final.spef"
+}
 puts $report [fxd_eco_slack "routed, before repair"]
 fxd_eco_step "parasitics"
 
@@ -98,14 +114,22 @@ global_route -start_incremental
 # estimated wires did not see (run r10: 153 pins at SS, 18 at FF). repair_design sizes each such driver up, and
 # buffers the net where that is not enough.
 puts $report [fxd_eco_drv "routed, before repair"]
-log_cmd repair_design -slew_margin 5 -verbose
+# The repair aims at a slew limit below the specification's 320 ps (ECO_SLEW_TARGET, in ps), since routing every
+# net again changes the wires that it read; the limit goes back to 320 ps once the repair is done.
+set slew_limit 320
+set slew_target [expr {[info exists ::env(ECO_SLEW_TARGET)] ? $::env(ECO_SLEW_TARGET) : $slew_limit}]
+set_max_transition $slew_target [current_design]
+puts $report [fxd_eco_drv "at a slew limit of $slew_target ps, before repair"]
+log_cmd repair_design -verbose
 puts $report [fxd_eco_drv "after slew and capacitance repair"]
 # repair_design reads the nets that it did not change from the routed base's parasitics, but some it leaves over
 # the limit (run r10: 27 pins), sizing their drivers no further and buffering none
-set line "ECO slew: [fxd_eco_slew_fix $block $reports BUFx4f_ASAP7_75t_R]"
+set line "ECO slew: [fxd_eco_slew_fix $block $reports BUFx4f_ASAP7_75t_R 12]"
 puts $line
 puts $report $line
 puts $report [fxd_eco_drv "after the drivers left over were sized up or buffered"]
+set_max_transition $slew_limit [current_design]
+puts $report [fxd_eco_drv "at the slew limit of $slew_limit ps"]
 fxd_eco_step "electrical repair"
 
 set setup_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0}]

@@ -101,19 +101,32 @@ proc fxd_eco_slew_pins {file} {
   return [lsort -unique $pins]
 }
 
-# The nets of the given pins, each with the pins that it loads among them
+# A name as a pattern that matches it alone: the timer's reports print the flat names' brackets bare, and a pattern
+# reads them as a set of characters
+proc fxd_eco_literal {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# The nets of the given pins and ports, each with the pins and ports that it loads among them
 proc fxd_eco_pin_nets {names} {
   set nets [dict create]
   foreach name $names {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      error "ECO: the slew report names $name, which is not one pin"
+    set pin [get_pins -quiet [fxd_eco_literal $name]]
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] != 1} {
+        error "ECO: pin $name is on no net"
+      }
+      set net [get_full_name $net]
+    } else {
+      # A port: its net from the database
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "ECO: the slew report names $name, which is not one pin or a port on a net"
+      }
+      set net [[$bterm getNet] getName]
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] != 1} {
-      error "ECO: pin $name is on no net"
-    }
-    dict lappend nets [get_full_name $net] $name
+    dict lappend nets $net $name
   }
   return $nets
 }
@@ -142,14 +155,34 @@ proc fxd_eco_stronger {ref} {
   return $best
 }
 
+# The given loads (pins, each with its instance's location in database units: {pin x y}) split into groups of at
+# most max_group, by halving each group across its wider side at the median load
+proc fxd_eco_load_groups {loads max_group} {
+  if {[llength $loads] <= $max_group} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [fxd_eco_load_groups [lrange $sorted 0 [expr {$half - 1}]] $max_group] \
+            [fxd_eco_load_groups [lrange $sorted $half end] $max_group]]
+}
+
 # Slew that repair_design leaves, on nets whose routed wires it does not read as over the limit: size each driver
-# up, then give the loads that are still over a buffer of their own at their centre. Returns a line of counts.
-proc fxd_eco_slew_fix {block reports buffer} {
+# up, then give the loads that are still over buffers of their own, one at the centre of each group of at most
+# max_group of them that lie near each other. On r11 the loads left over were the scan enable inputs of 30 clock
+# gates on two nets of 69 and 71 loads, spread over the group contexts, which one buffer at their common centre
+# would leave on one long net again. Returns a line of counts.
+proc fxd_eco_slew_fix {block reports buffer max_group} {
   set nets [fxd_eco_pin_nets [fxd_eco_slew_pins $reports/eco_slew_1.rpt]]
   set resized 0
   set undriven 0
   dict for {name loads} $nets {
-    set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
+    set drivers [get_pins -quiet -of_objects [get_nets [fxd_eco_literal $name]] -filter "direction==output"]
     if {[llength $drivers] != 1} {
       incr undriven
       continue
@@ -164,32 +197,50 @@ proc fxd_eco_slew_fix {block reports buffer} {
   }
   set nets [fxd_eco_pin_nets [fxd_eco_slew_pins $reports/eco_slew_2.rpt]]
   set buffered 0
-  dict for {name loads} $nets {
-    set xs 0
-    set ys 0
-    foreach load $loads {
-      set inst [$block findInst [string range $load 0 [expr {[string last "/" $load] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO: no instance for pin $load"
+  set buffers 0
+  set dbu [$block getDbUnitsPerMicron]
+  set ports 0
+  dict for {name pins} $nets {
+    set loads {}
+    foreach pin $pins {
+      # A port over the limit keeps its driver, sized up above: the buffers go at cells' pins only
+      if {[string first "/" $pin] < 0} {
+        incr ports
+        continue
       }
-      lassign [$inst getLocation] x y
-      set xs [expr {$xs + $x}]
-      set ys [expr {$ys + $y}]
+      set pin_object [get_pins -quiet [fxd_eco_literal $pin]]
+      if {[llength $pin_object] != 1} {
+        error "ECO: no pin $pin"
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin_object]]
+      lappend loads [list $pin_object {*}[$inst getLocation]]
     }
-    set dbu [$block getDbUnitsPerMicron]
-    set count [llength $loads]
-    set x [expr {$xs / double($count) / $dbu}]
-    set y [expr {$ys / double($count) / $dbu}]
-    if {$count == 1} {
-      insert_buffer -buffer_cell $buffer -load_pins $loads -location [list $x $y] -buffer_name eco_slew_buf \
-        -net_name eco_slew_net
-    } else {
-      insert_buffer -buffer_cell $buffer -net $name -load_pins $loads -location [list $x $y] \
-        -buffer_name eco_slew_buf -net_name eco_slew_net
+    if {[llength $loads] == 0} {
+      continue
     }
-    puts "ECO slew: $name, $count loads over the limit given a buffer at [format {%.1f %.1f} $x $y] um"
+    foreach group [fxd_eco_load_groups $loads $max_group] {
+      set xs 0
+      set ys 0
+      foreach load $group {
+        set xs [expr {$xs + [lindex $load 1]}]
+        set ys [expr {$ys + [lindex $load 2]}]
+      }
+      set count [llength $group]
+      set x [expr {$xs / double($count) / $dbu}]
+      set y [expr {$ys / double($count) / $dbu}]
+      set group_pins [lmap load $group {lindex $load 0}]
+      if {[llength $group_pins] == 1} {
+        insert_buffer -buffer_cell $buffer -load_pins $group_pins -location [list $x $y] -buffer_name eco_slew_buf \
+          -net_name eco_slew_net
+      } else {
+        insert_buffer -buffer_cell $buffer -net [get_nets [fxd_eco_literal $name]] -load_pins $group_pins \
+          -location [list $x $y] -buffer_name eco_slew_buf -net_name eco_slew_net
+      }
+      puts "ECO slew: $name, $count of its [llength $pins] loads over the limit given a buffer at [format {%.1f %.1f} $x $y] um"
+      incr buffers
+    }
     incr buffered
   }
   set left [llength [fxd_eco_slew_pins $reports/eco_slew_3.rpt]]
-  return "[dict size $nets] nets still over after $resized drivers sized up ($undriven without one driver), $buffered given a buffer; $left pins over the slew limit after"
+  return "[dict size $nets] nets still over after $resized drivers sized up ($undriven without one driver), $buffered given $buffers buffers ($ports ports left to their sized drivers); $left pins over the slew limit after"
 }

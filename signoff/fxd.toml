@@ -4,10 +4,15 @@ design = "design.json"
 # A flat block of about 85,000 instances: every tool's time-out is multiplied by three
 patience = 3
 
+# The final database is the timing ECO's (flow variant eco); -D stage=base reads the flow's routed database before
+# the timing ECO, whose extraction the ECO repairs on
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/flow/results/asap7/fxd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fxd/eco/6_final.odb"
-gds = "build/flow/results/asap7/fxd/eco/6_final.gds"
+odb = "build/flow/results/asap7/fxd/$stage/6_final.odb"
+gds = "build/flow/results/asap7/fxd/$stage/6_final.gds"
 
 # SRAM macros: the kit's views, with models of our own where the kit has none
 [[macro]]
