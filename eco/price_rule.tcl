@@ -660,6 +660,13 @@ foreach net $reroute {
 close $channel
 puts "ECO: [llength $reroute] nets to route again, listed in $out/price_rule_reroute.txt"
 
+# No net may have two drivers or none (fxd_eco_driver_faults in flow/eco_procs.tcl)
+set faults [fxd_eco_driver_faults $block]
+puts "ECO: [llength $faults] nets with two drivers or none"
+if {[llength $faults] > 0} {
+  error "ECO: nets with two drivers or none: [lrange $faults 0 19]"
+}
+
 write_verilog $out/price_rule_placed.v
 write_db $out/price_rule_placed.odb
 puts "ECO: wrote $out/price_rule_placed.odb"

@@ -248,6 +248,15 @@ foreach net [$block getNets] {
   }
 }
 
+# No net may have two drivers or none: the timing ECO of r12's first start left three such nets, which its timing
+# reports did not show (runs/r12-signoff-extraction-eco.rst)
+set faults [fxd_eco_driver_faults $block]
+puts $report "ECO driver check: [llength $faults] nets with two drivers or none"
+if {[llength $faults] > 0} {
+  close $report
+  error "ECO: nets with two drivers or none: [lrange $faults 0 19]"
+}
+
 set summary [format "ECO changes: %d cells before, %d after; %d new, %d resized, %d moved; %d changed nets, %d wires destroyed (%d on nets that repair_timing tried and restored), %d nets to route, %d routed nets kept" \
   $cells_before [llength [$block getInsts]] $new $resized $moved [dict size $reroute] $destroyed $dropped $to_route $kept]
 puts $summary

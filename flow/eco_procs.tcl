@@ -200,6 +200,7 @@ proc fxd_eco_slew_fix {block reports buffer max_group} {
   set buffers 0
   set dbu [$block getDbUnitsPerMicron]
   set ports 0
+  set drivers_over 0
   dict for {name pins} $nets {
     set loads {}
     foreach pin $pins {
@@ -211,6 +212,12 @@ proc fxd_eco_slew_fix {block reports buffer max_group} {
       set pin_object [get_pins -quiet [fxd_eco_literal $pin]]
       if {[llength $pin_object] != 1} {
         error "ECO: no pin $pin"
+      }
+      # The report names the driver's own pin too where its slew is over: only loads go behind the buffer (on r10,
+      # a driver's pin put behind one gave its net two drivers and left the buffer's input undriven)
+      if {[get_property $pin_object direction] ne "input"} {
+        incr drivers_over
+        continue
       }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin_object]]
       lappend loads [list $pin_object {*}[$inst getLocation]]
@@ -242,5 +249,40 @@ proc fxd_eco_slew_fix {block reports buffer max_group} {
     incr buffered
   }
   set left [llength [fxd_eco_slew_pins $reports/eco_slew_3.rpt]]
-  return "[dict size $nets] nets still over after $resized drivers sized up ($undriven without one driver), $buffered given $buffers buffers ($ports ports left to their sized drivers); $left pins over the slew limit after"
+  return "[dict size $nets] nets still over after $resized drivers sized up ($undriven without one driver), $buffered given $buffers buffers ($ports ports and $drivers_over driver pins left to their sized drivers); $left pins over the slew limit after"
+}
+
+# Every signal net with loads has exactly one driver: an instance's output or an input port. Returns the names of
+# the nets that break this, each with its count of drivers.
+proc fxd_eco_driver_faults {block} {
+  set faults {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set type [$iterm getIoType]
+      if {$type eq "OUTPUT"} {
+        incr drivers
+      } elseif {$type eq "INOUT"} {
+        incr drivers
+        incr loads
+      } else {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        incr drivers
+      } else {
+        incr loads
+      }
+    }
+    if {$drivers > 1 || ($drivers == 0 && $loads > 0)} {
+      lappend faults "[$net getName] ($drivers drivers)"
+    }
+  }
+  return $faults
 }
