@@ -226,26 +226,61 @@ measure-selftest:
 selftests: check-placement-selftest check-floorplan-selftest netsim-selftest measure-selftest
 
 # Full build to GDS of both revisions, their hand-off views, the whole sign-off run of each and the project's own
-# checks on both final netlists. Every check runs even when one before it fails, and the target fails if any did.
+# checks on both final netlists. The base and its timing ECO are built first at RELEASE_CORES; then the ECO revision's
+# build (RELEASE_ECO_CORES) runs beside the base's sign-off run (RELEASE_SIGNOFF_CORES) and checks. Every check runs
+# even when one before it fails: each step notes a failure in $(SIGNOFF_STATUS)/failed, and the target fails if any
+# step or build did.
 ECO_FINAL_NETLIST = $(ECO_FUNCTION_RESULTS)/6_final.v
+# The flow's results repeat exactly only at a fixed thread count: r10 and r12 were built at 14 of the machine's 15
+RELEASE_CORES = 14
+RELEASE_ECO_CORES = 11
+RELEASE_SIGNOFF_CORES = 4
+SIGNOFF_STATUS = build/signoff-status
 
-signoff: handoff eco-synth
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory eco NUM_CORES=$(RELEASE_CORES)
 	@status=0; \
-	signoff run signoff/fxd.toml --record || status=1; \
-	signoff run signoff/fxd_eco.toml --record || status=1; \
-	$(MAKE) --no-print-directory rc-correlation || status=1; \
-	$(MAKE) --no-print-directory scan-flush || status=1; \
-	$(MAKE) --no-print-directory reset-x-check || status=1; \
-	$(MAKE) --no-print-directory measure || status=1; \
-	$(MAKE) --no-print-directory netlist-bench || status=1; \
-	$(MAKE) --no-print-directory scan-flush FINAL_NETLIST=$(ECO_FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory reset-x-check FINAL_NETLIST=$(ECO_FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory netlist-bench-eco || status=1; \
-	$(MAKE) --no-print-directory eco-count || status=1; \
-	$(MAKE) --no-print-directory selftests || status=1; \
-	$(MAKE) --no-print-directory netlist-bench-selftest || status=1; \
-	$(MAKE) --no-print-directory eco-count-selftest || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; exit $$status
+	$(MAKE) --no-print-directory -k -j4 signoff-steps NUM_CORES=$(RELEASE_ECO_CORES) || status=1; \
+	if [ -s $(SIGNOFF_STATUS)/failed ]; then sed 's/^/signoff: failed: /' $(SIGNOFF_STATUS)/failed; status=1; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: a check or build failed"; else echo "signoff: every check passed"; fi; \
+	exit $$status
+
+# $(call signoff_step,COMMAND): runs one check and notes its failure without stopping the others
+define signoff_step
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(1) || echo "$(1)" >> $(SIGNOFF_STATUS)/failed
+endef
+
+signoff-steps: signoff-fxd signoff-fxd-checks signoff-fxd_eco signoff-fxd_eco-checks
+
+signoff-fxd: handoff-fxd
+	$(call signoff_step,signoff run signoff/fxd.toml --record -j $(RELEASE_SIGNOFF_CORES))
+
+# After the base's sign-off run, whose workload log measure reads
+signoff-fxd-checks: signoff-fxd
+	$(call signoff_step,$(MAKE) --no-print-directory rc-correlation)
+	$(call signoff_step,$(MAKE) --no-print-directory scan-flush)
+	$(call signoff_step,$(MAKE) --no-print-directory reset-x-check)
+	$(call signoff_step,$(MAKE) --no-print-directory measure)
+	$(call signoff_step,$(MAKE) --no-print-directory netlist-bench)
+	$(call signoff_step,$(MAKE) --no-print-directory selftests)
+	$(call signoff_step,$(MAKE) --no-print-directory netlist-bench-selftest)
+
+# After the base's run, so that the two runs' records are written one after the other
+# The patched RTL's synthesis writes into the ECO revision's flow variant, so it waits for that revision's build
+signoff-eco-synth: handoff-fxd_eco
+	$(MAKE) --no-print-directory eco-synth
+
+signoff-fxd_eco: signoff-eco-synth signoff-fxd
+	$(call signoff_step,signoff run signoff/fxd_eco.toml --record -j $(RELEASE_ECO_CORES))
+
+signoff-fxd_eco-checks: handoff-fxd_eco
+	$(call signoff_step,$(MAKE) --no-print-directory scan-flush FINAL_NETLIST=$(ECO_FINAL_NETLIST))
+	$(call signoff_step,$(MAKE) --no-print-directory reset-x-check FINAL_NETLIST=$(ECO_FINAL_NETLIST))
+	$(call signoff_step,$(MAKE) --no-print-directory netlist-bench-eco)
+	$(call signoff_step,$(MAKE) --no-print-directory eco-count)
+	$(call signoff_step,$(MAKE) --no-print-directory eco-count-selftest)
 
 # The ECO revision's bench (its workload, with the ECO dictionary images) on the ECO revision's final netlist
 netlist-bench-eco: eco-rtl
@@ -264,7 +299,7 @@ ci-flow:
 	$(ORFS) 3_3_place_gp
 	$(MAKE) --no-print-directory -j6 --output-sync=target check-placement check-floorplan selftests signoff-early
 
-.PHONY: signoff-function scan-flush reset-x-check measure netlist-bench netlist-bench-eco netlist-bench-selftest netsim-selftest measure-selftest selftests signoff ci ci-flow
+.PHONY: signoff-steps signoff-eco-synth signoff-fxd signoff-fxd-checks signoff-fxd_eco signoff-fxd_eco-checks signoff-function scan-flush reset-x-check measure netlist-bench netlist-bench-eco netlist-bench-selftest netsim-selftest measure-selftest selftests signoff ci ci-flow
 
 # Wire RC of the routed database against its sign-off extraction, with the set_layer_rc values that match it
 RC_CORRELATION = openroad -python -exit scripts/rc_correlation
@@ -286,15 +321,18 @@ rc-correlation-selftest:
 
 .PHONY: rc-correlation rc-correlation-selftest
 
-# ECO revision's RTL: a copy of the frozen RTL with eco/rtl.patch applied, which fails on any reject or fuzz
+# ECO revision's RTL: a copy of the frozen RTL with eco/rtl.patch applied, which fails on any reject or fuzz. The copy
+# is made in a folder of its own and takes the place of the last one only when it differs, so that the checks that
+# read the last one while another step asks for it again (make -j signoff) never see it half written.
 ECO_RTL = build/eco/rtl
 
 eco-rtl:
-	rm -rf $(ECO_RTL)
 	mkdir -p $(dir $(ECO_RTL))
-	cp -r rtl $(ECO_RTL)
-	patch --directory=$(dir $(ECO_RTL)) --strip=1 --forward --batch --fuzz=0 --no-backup-if-mismatch \
-		--reject-file=- < eco/rtl.patch
+	tmp=$$(mktemp -d $(ECO_RTL).XXXXXX) && cp -r rtl $$tmp/rtl \
+	&& patch --directory=$$tmp --strip=1 --forward --batch --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+		< eco/rtl.patch \
+	&& { diff -r -q $$tmp/rtl $(ECO_RTL) > /dev/null 2>&1 || { rm -rf $(ECO_RTL) && mv -T $$tmp/rtl $(ECO_RTL); } \
+		|| diff -r -q $$tmp/rtl $(ECO_RTL); } && rm -rf $$tmp || { rm -rf $$tmp; exit 1; }
 	@echo "eco-rtl: $(ECO_RTL) patched"
 
 .PHONY: eco-rtl
