@@ -83,7 +83,7 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make ci` | the test command: sign-off of the sources and bench (lock, design, bench, coverage, mutants), the flow through global placement with its checks, the self-tests of the project's own checks, and the early sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | flow stages (ORFS in `build/flow/`, `NUM_CORES` = 4 by default) |
 | `make final` | every stage to the final database and GDS; a stage whose inputs are unchanged in content is kept (`scripts/flow_stamp`) |
-| `make eco` | the timing ECO on the routed database, written to the flow variant `eco`, whose database is the base design's final one: slew and capacitance repair, then setup with a margin of 40 ps (`ECO_SETUP_MARGIN`) and hold, on the base's extracted parasitics (`flow/eco.tcl`); detailed routing of every net again on its guides (`flow/eco_route.py`); fillers and the fill-stage database (`flow/eco_finish.tcl`); then the flow's final report and GDS steps. Kept while the base and its scripts are unchanged in content. `ECO_ROUTE_MODE="--rounds 3 --end-iter 10"` routes the changed nets alone with every other wire held, which converged neither on r08's timing ECO nor on r10's functional ECO (`runs/r11-timing-eco.rst`) |
+| `make eco` | the timing ECO on the routed database, written to the flow variant `eco`, whose database is the base design's final one. It first runs the sign-off command's slack and electrical checks on the base's database (`signoff run signoff/fxd.toml -D stage=base --only slack,electrical --out build/signoff-base`) for sign-off's own extraction of the slow and fast corners, whose verdict it does not judge; then, on those parasitics (`flow/eco.tcl`), slew and capacitance repair aimed at 300 ps (`ECO_SLEW_TARGET`) against the specification's 320 ps, the loads still over given a buffer for each group of at most 12 that lie together, then setup with a margin of 40 ps (`ECO_SETUP_MARGIN`) and hold; detailed routing of every net again on its guides (`flow/eco_route.py`); fillers and the fill-stage database (`flow/eco_finish.tcl`); then the flow's final report and GDS steps. Kept while the base and its scripts, constraints and sign-off configuration are unchanged in content. `ECO_ROUTE_MODE="--rounds 3 --end-iter 10"` routes the changed nets alone with every other wire held, which converged neither on r08's timing ECO nor on r10's functional ECO (`runs/r11-timing-eco.rst`) |
 | `make eco-rtl` | the ECO revision's RTL: a copy of `rtl/` with `eco/rtl.patch` applied, in `build/eco/rtl` |
 | `make eco-function`, `make eco-final` | the functional ECO (`eco/price_rule.tcl`) on the base's final database (the timing ECO's), in the flow variant `fxd_eco`: placed only, or routed and taken to the final views, every net routed again as in the timing ECO |
 | `make eco-synth` | the ECO revision's RTL synthesized as the flow does, for the equivalence proof of the ECO netlist |
@@ -93,7 +93,7 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make views-slow`, `make views-fast` | the base design's Liberty timing view of one corner, each in a session of its own; the slow one also writes the LEF abstract and the pin order |
 | `make handoff` | the hand-off views of both revisions, in `build/handoff/fxd/` and `build/handoff/fxd_eco/`, each file named after its revision: GDS, DEF, final netlist, SPEF, the SDC of each mode, LEF abstract, Liberty for each corner, pin order (`fxd.pins.csv`, `fxd_eco.pins.csv`); `make handoff-fxd` and `make handoff-fxd_eco` write one revision's |
 | `make netlist-bench-eco` | the ECO revision's bench (its workload with the ECO dictionary images) on the ECO revision's final netlist |
-| `make signoff` | every stage of both revisions from a clean build to GDS (the base design, then the ECO on its routed database), the hand-off views of both, the whole sign-off run of each (`--record`), then on the base's final netlist `rc-correlation`, `scan-flush`, `reset-x-check`, `measure` and `netlist-bench`, on the ECO revision's `scan-flush`, `reset-x-check`, `netlist-bench-eco` and `eco-count`, and the self-tests; it fails if any of them fails |
+| `make signoff` | every stage of both revisions from a clean build to GDS: the base design and its timing ECO at 14 threads (`RELEASE_CORES`; the flow repeats exactly only at a fixed thread count), then the ECO revision on its routed database at 11 threads beside the base's hand-off views and whole sign-off run (`--record`, 4 threads), then the ECO revision's sign-off run; on the base's final netlist `rc-correlation`, `scan-flush`, `reset-x-check`, `measure`, `netlist-bench` and the self-tests, on the ECO revision's `scan-flush`, `reset-x-check`, `netlist-bench-eco`, `eco-count` and its self-test. Every check runs when one before it fails; the target fails if any check or build did and lists the failed ones |
 | `make signoff-function` | the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), for the base design and for the ECO revision |
 | `make signoff-early` | the early sign-off of the placed database |
 | `make scan-flush` | shifts a pattern through every scan chain of the final netlist in Icarus (`scripts/scan_flush`) |
@@ -104,15 +104,19 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make clock-slew PROBE=NAME [PROBE_ODB=FILE PROBE_SPEF=FILE]` | clock-pin slew at the typical corner against the specification's 60 ps on a probe's or the flow's database, on placement parasitics or a SPEF (`scripts/clock_slew.tcl`), to judge a tree before routing |
 | `openroad -python -exit scripts/clock_leaves --odb DB` | where the clock tree's cells stand against what they drive: leaf buffers far from their registers, buffers far from their clock gate, and clock nets routed far longer than their pins' half-perimeter |
 | `make selftests` | each of the project's own checks run once on a bad input, where it must fail |
-| `make check-placement`, `make check-floorplan` | the project's own checks of the placed database and the flow settings |
+| `make check-placement`, `make check-floorplan` | the project's own checks of the placed database (one session for each mode: `check-placement-func`, `check-placement-shift`) and the flow settings |
 
-`make ci` took 43 minutes (2,584 s) in CI at the last landing, against an aim of 20 and a bar of 30. Of that, global
-placement (`3_3_place_gp`, timing- and routability-driven) takes 31 minutes, at about two threads whatever
-`NUM_CORES` is (r10: 30 minutes 51 seconds at 10 threads, 197% CPU); synthesis takes 6 and the floorplan 3, and the
-function sign-off runs beside them. The bar is not met, and no change to it has been made: the flow's placement
-settings are what the checks are meant to judge. In run r11 at `NUM_CORES` = 14, the timing ECO's repair took 10
-minutes, its routing of every net 1 hour 58 minutes, and the final report and GDS 9; the sign-off run took 30
-minutes.
+`make ci` took 43 minutes (2,584 s) in CI at the last landing that CI timed, against an aim of 20 and a bar of 30.
+On the machine alone (run r12, `NUM_CORES` = 14), global placement (`3_3_place_gp`, timing- and routability-driven)
+took 18 minutes 31 seconds at 207% CPU, where in CI, beside a function sign-off that took every core for its
+mutants, it had taken 31; synthesis took 4 minutes, the floorplan and I/O placement 3, the function sign-off of both
+revisions 6 minutes 22 seconds (38 minutes of CPU), and the placed database's checks 77 s, 4 s, 135 s and 87 s
+(placement, floorplan, self-tests, early sign-off) one after another. The function sign-off is therefore pinned to
+8 cores (`SIGNOFF_CORES`) beside the flow's 4, and the placed database's checks run side by side (103 s in r12, against 303 s one after
+another); CI's own time with these changes is read at the next landing. In run r12 at `NUM_CORES` = 14, with nothing
+else running, the base flow took 2 hours 10 minutes from synthesis to GDS (detailed routing 56 minutes), and the
+timing ECO 59 minutes: sign-off's extraction of the base 5, the repair 2, the routing of every net 45 and the final
+report and GDS 7.
 
 The project needs the machine's tools: `signoff` (the project's sign-off; only its SIGNOFF PASS signs the design
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
