@@ -21,4 +21,8 @@ is the worst hold slack, and area is the standard-cell area with macros.
    r09   2026-12-23  ECO GDS, sign-off  -497.1 eco  -1.96 eco   -60.5    0           0 eco  fxd_eco: 90 cells added to r08
    r10   2026-12-24  GDS, sign-off      -22.2       -0.16       -8.3     0           0      100,208 cells, 64.6% utilization
    r11   2026-12-24  timing ECO, GDS    +27.5       0           +8.7     n/a         0      100,558 cells, 64.7% utilization
+   r12   2026-12-24  timing ECO, GDS    +26.3 own   0 own       +6.5 own n/a         0      100,424 cells, 64.68% utilization
    ====  ==========  =================  ==========  ==========  =======  ==========  =====  ===============================
+
+Figures marked ``own`` come from the stage's own timing session after routing, not from a sign-off run: r12's sign-off
+run was stopped with its machine before it ended.
