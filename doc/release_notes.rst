@@ -21,6 +21,12 @@ Verdicts
 - ``fxd_eco``: run on run r09's database only (SIGNOFF FAIL, 26 checks passed; slack, clocks, electrical and record
   failed). The revision has not been routed on r11's database, so no release run of it stands for 1.0.
 
+Runs r12 and r13 built the base and its timing ECO again from an empty build folder, with the repair on sign-off's
+own extraction that is meant to close the electrical item (``runs/r12-signoff-extraction-eco.rst``,
+``runs/r13-release.rst``). Neither reached a sign-off run or a release run: r12's machine was replaced while its
+sign-off run was going, and r13's ``make signoff`` on a clean clone was stopped with its session after the base and
+the timing ECO. No release verdict of either revision stands for 1.0.
+
 The ordinary sign-off runs (``--record``) gave:
 
 - ``fxd``, run r11: SIGNOFF FAIL, 26 checks passed; slack passed every item and failed only on two pending rows that

@@ -22,6 +22,7 @@ is the worst hold slack, and area is the standard-cell area with macros.
    r10   2026-12-24  GDS, sign-off      -22.2       -0.16       -8.3     0           0      100,208 cells, 64.6% utilization
    r11   2026-12-24  timing ECO, GDS    +27.5       0           +8.7     n/a         0      100,558 cells, 64.7% utilization
    r12   2026-12-24  timing ECO, GDS    +26.3 own   0 own       +6.5 own n/a         0      100,424 cells, 64.68% utilization
+   r13   2026-12-24  timing ECO, GDS    +26.3 own   0 own       +6.5 own n/a         0      release build, stopped before sign-off
    ====  ==========  =================  ==========  ==========  =======  ==========  =====  ===============================
 
 Figures marked ``own`` come from the stage's own timing session after routing, not from a sign-off run: r12's sign-off

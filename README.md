@@ -10,16 +10,24 @@ with ten SRAM macros: four dictionary copies, the group descriptors, the message
 The design is **not signed off**. The last whole sign-off is that of run r11 (`runs/r11-timing-eco.rst`), the
 timing ECO on r10's routed database, which is now the base design's final database: `signoff run signoff/fxd.toml
 --record` (both modes `func` and `shift`, slow, typical and fast corners, extracted parasitics) on the database that
-`make eco` built from the files of this commit gave SIGNOFF FAIL, 26 checks passed. Slack passed every item and
-failed only because its two pending rows no longer matched a miss; they have been removed, so the one item left is
-electrical, open on its row in `signoff/pending`:
+`make eco` built then gave SIGNOFF FAIL, 26 checks passed. Slack passed every item and failed only because its two
+pending rows no longer matched a miss; they have been removed, so the one item left is electrical, open on its row
+in `signoff/pending`. Since r11 the timing ECO repairs on sign-off's own extraction with a slew aim of 300 ps and
+buffers the loads left over in groups (commit c58ef62 on, `runs/r12-signoff-extraction-eco.rst`). Runs r12 and r13
+built the base and that timing ECO from an empty build folder at 14 threads and came out the same: the base as r10,
+and the ECO's own session after routing read setup +26.3 ps at SS, hold +6.5 ps at FF and no pin over the slew limit
+(r12). Neither r12 nor r13 reached a sign-off verdict: r12's sign-off run was stopped with its machine, and r13
+(`make signoff` on a clean clone of commit 26c4939, `runs/r13-release.rst`) ran on a slower machine, where the base
+took 3 hours 25 minutes to GDS, and was stopped with the session before the ECO revision and the sign-off runs. r11's
+figures, from the files of commit 8729851:
 
 - slack: setup +27.5 ps at SS (r10: -22.2 ps), hold +8.7 ps at FF (r10: -8.3 ps at SS); met in both modes at
   every corner;
 - electrical: slew 331 ps against 320 ps at FF on 31 pins, and 325 ps at SS on one pin (r10: 441 ps, 153 pins).
   30 of those pins are the scan enable inputs of the group contexts' clock gates, on two nets of 69 and 71 loads
   that the ECO's routing of every net left over the limit at the fast corner; the ECO's own session read one pin
-  over there. Its fix is a second ECO round (about two hours of routing), not run;
+  over there. The repair on sign-off's own extraction (r12, r13) is meant to fix it, and its own session read no pin
+  over; no sign-off run has read it yet;
 - clocks: clock-pin slew 31.9 ps at TT against 60 ps, port-register skew 35.6 ps against 58.8 ps at SS;
 - gatesim, rtl, equiv, power (91.93 mW on the workload), IR drop (2.87%), DRC, LVS and routing pass.
 
@@ -122,16 +130,15 @@ The project needs the machine's tools: `signoff` (the project's sign-off; only i
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
 Verilog. `.ci/run` installs the Debian packages that the checks use.
 
-Open items are in `signoff/pending`, one row each with its figure and cause; `runs/r11-timing-eco.rst` gives the
-last whole sign-off of the base, `runs/r10-gate-split-tree.rst` and `runs/r08-balanced-tree.rst` the ones before,
+Open items are in `signoff/pending`, one row each with its figure and cause; `runs/r11-timing-eco.rst` gives the last
+whole sign-off of the base, `runs/r10-gate-split-tree.rst` and `runs/r08-balanced-tree.rst` the ones before,
 `runs/r09-eco-changed-nets.rst` that of the ECO revision, `runs/r05-first-signoff.rst` the first, and
 `runs/r06-clock-leaves-rc.rst` and `runs/r07-clock-tree-probes.rst` the runs between. No row is listed as the
-command's fault. Not yet done: the electrical slew of the clock gates' scan enable nets at the fast corner (a second
-timing ECO round), the ECO revision routed and signed off on r11's database, one whole sign-off run confirming
-SIGNOFF OPEN with the updated rows (the `--only slack,electrical` run gave slack PASS and electrical OPEN), the
-flow's own timing view at global route against sign-off (r10's saved global-route database read -162.6 ps in a fresh
-session), the scan flush's capture, and the reset check with each reset alone. Release 1.0's notes are in
-`doc/release_notes.rst`; neither revision is signed off.
+command's fault. Not yet done: a sign-off run on the timing ECO that repairs on sign-off's extraction (r12, r13),
+which decides the electrical row; the ECO revision routed and signed off on that database; the release runs
+(`--release`) of both revisions; the flow's own timing view at global route against sign-off (r10's saved global-route
+database read -162.6 ps in a fresh session), the scan flush's capture, and the reset check with each reset alone.
+Release 1.0's notes are in `doc/release_notes.rst`; neither revision is signed off.
 
 The mutation check passes (28 of 30 mutants caught over all modules, 18 of 20 in control logic). Of the mutants it
 draws, four survive, and no test catches them, for these reasons:
