@@ -15,28 +15,30 @@ PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 .PHONY: synth floorplan place cts route final eco eco-build views-slow views-fast handoff handoff-fxd handoff-fxd_eco flow-ci clean-flow check-placement check-placement-func check-placement-shift check-placement-selftest check-floorplan \
 	check-floorplan-selftest signoff-early
 
-# Flow stages
+# Flow stages. The flow's Makefile is run serially (-j1) wherever it makes more than one step: under the job server
+# of a parallel make it asked for 2_1_floorplan.sdc, which no rule of it makes, before the floorplan step had written
+# it, and stopped (CI of commit 9d7cafb).
 synth:
-	$(ORFS) synth
+	$(ORFS) -j1 synth
 
 floorplan:
-	$(ORFS) floorplan
+	$(ORFS) -j1 floorplan
 
 place:
-	$(ORFS) place
+	$(ORFS) -j1 place
 
 cts:
-	$(ORFS) cts
+	$(ORFS) -j1 cts
 
 route:
-	$(ORFS) route
+	$(ORFS) -j1 route
 
 # Every stage to GDS; a stage whose inputs are unchanged in content is kept
 FLOW_STAMP = python3 scripts/flow_stamp --results $(FLOW_RESULTS)
 
 final:
 	$(FLOW_STAMP) restore
-	$(ORFS) finish
+	$(ORFS) -j1 finish
 	$(FLOW_STAMP) save
 
 # Timing ECO on the routed database: repair with the routed base's extracted parasitics, route the changed nets,
@@ -135,7 +137,7 @@ handoff: handoff-fxd handoff-fxd_eco
 
 # Flow through global placement with its checks, as run in CI
 flow-ci: clean-flow
-	$(ORFS) 3_3_place_gp
+	$(ORFS) -j1 3_3_place_gp
 	$(MAKE) --no-print-directory -j3 --output-sync=target check-placement check-floorplan
 
 clean-flow:
@@ -226,22 +228,24 @@ measure-selftest:
 selftests: check-placement-selftest check-floorplan-selftest netsim-selftest measure-selftest
 
 # Full build to GDS of both revisions, their hand-off views, the whole sign-off run of each and the project's own
-# checks on both final netlists. The base and its timing ECO are built first at RELEASE_CORES; then the ECO revision's
-# build (RELEASE_ECO_CORES) runs beside the base's sign-off run (RELEASE_SIGNOFF_CORES) and checks. Every check runs
-# even when one before it fails: each step notes a failure in $(SIGNOFF_STATUS)/failed, and the target fails if any
-# step or build did.
+# checks on both final netlists. The base, its timing ECO and the ECO revision are built first, one after another at
+# RELEASE_CORES: detailed routing of every net peaks at about 37.5 GB of the machine's 47 (r12, r13), which leaves no
+# room for a sign-off run beside it. Then the two sign-off runs (RELEASE_SIGNOFF_CORES), one after the other, with the
+# checks beside them. Every check runs even when one before it fails: each step notes a failure in
+# $(SIGNOFF_STATUS)/failed, and the target fails if any step or build did.
 ECO_FINAL_NETLIST = $(ECO_FUNCTION_RESULTS)/6_final.v
 # The flow's results repeat exactly only at a fixed thread count: r10 and r12 were built at 14 of the machine's 15
 RELEASE_CORES = 14
-RELEASE_ECO_CORES = 11
-RELEASE_SIGNOFF_CORES = 4
+RELEASE_SIGNOFF_CORES = 10
 SIGNOFF_STATUS = build/signoff-status
 
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory eco NUM_CORES=$(RELEASE_CORES)
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory eco-final NUM_CORES=$(RELEASE_CORES) || echo "eco-final" >> $(SIGNOFF_STATUS)/failed
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j4 signoff-steps NUM_CORES=$(RELEASE_ECO_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k -j4 signoff-steps NUM_CORES=$(RELEASE_CORES) || status=1; \
 	if [ -s $(SIGNOFF_STATUS)/failed ]; then sed 's/^/signoff: failed: /' $(SIGNOFF_STATUS)/failed; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check or build failed"; else echo "signoff: every check passed"; fi; \
 	exit $$status
@@ -273,7 +277,7 @@ signoff-eco-synth: handoff-fxd_eco
 	$(MAKE) --no-print-directory eco-synth
 
 signoff-fxd_eco: signoff-eco-synth signoff-fxd
-	$(call signoff_step,signoff run signoff/fxd_eco.toml --record -j $(RELEASE_ECO_CORES))
+	$(call signoff_step,signoff run signoff/fxd_eco.toml --record -j $(RELEASE_SIGNOFF_CORES))
 
 signoff-fxd_eco-checks: handoff-fxd_eco
 	$(call signoff_step,$(MAKE) --no-print-directory scan-flush FINAL_NETLIST=$(ECO_FINAL_NETLIST))
@@ -296,7 +300,7 @@ ci:
 # the early sign-off 87 s one after another (r12)
 ci-flow:
 	$(MAKE) --no-print-directory -j1 clean-flow
-	$(ORFS) 3_3_place_gp
+	$(ORFS) -j1 3_3_place_gp
 	$(MAKE) --no-print-directory -j6 --output-sync=target check-placement check-floorplan selftests signoff-early
 
 .PHONY: signoff-steps signoff-eco-synth signoff-fxd signoff-fxd-checks signoff-fxd_eco signoff-fxd_eco-checks signoff-function scan-flush reset-x-check measure netlist-bench netlist-bench-eco netlist-bench-selftest netsim-selftest measure-selftest selftests signoff ci ci-flow
@@ -377,7 +381,7 @@ eco-final-build:
 
 # The patched RTL synthesized as the flow does, which the ECO's sign-off compares the ECO netlist with
 eco-synth: eco-rtl
-	$(ECO_ORFS) DESIGN_JSON=$(CURDIR)/design_eco.json synth
+	$(ECO_ORFS) -j1 DESIGN_JSON=$(CURDIR)/design_eco.json synth
 
 # Changes of the ECO database against the base: moved, resized, added and removed cells, the new flops' leaf nets
 # and chain positions, and the nets to route again

@@ -101,7 +101,7 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make views-slow`, `make views-fast` | the base design's Liberty timing view of one corner, each in a session of its own; the slow one also writes the LEF abstract and the pin order |
 | `make handoff` | the hand-off views of both revisions, in `build/handoff/fxd/` and `build/handoff/fxd_eco/`, each file named after its revision: GDS, DEF, final netlist, SPEF, the SDC of each mode, LEF abstract, Liberty for each corner, pin order (`fxd.pins.csv`, `fxd_eco.pins.csv`); `make handoff-fxd` and `make handoff-fxd_eco` write one revision's |
 | `make netlist-bench-eco` | the ECO revision's bench (its workload with the ECO dictionary images) on the ECO revision's final netlist |
-| `make signoff` | every stage of both revisions from a clean build to GDS: the base design and its timing ECO at 14 threads (`RELEASE_CORES`; the flow repeats exactly only at a fixed thread count), then the ECO revision on its routed database at 11 threads beside the base's hand-off views and whole sign-off run (`--record`, 4 threads), then the ECO revision's sign-off run; on the base's final netlist `rc-correlation`, `scan-flush`, `reset-x-check`, `measure`, `netlist-bench` and the self-tests, on the ECO revision's `scan-flush`, `reset-x-check`, `netlist-bench-eco`, `eco-count` and its self-test. Every check runs when one before it fails; the target fails if any check or build did and lists the failed ones |
+| `make signoff` | every stage of both revisions from a clean build to GDS: the base design and its timing ECO at 14 threads (`RELEASE_CORES`; the flow repeats exactly only at a fixed thread count), then the ECO revision on its routed database, also at 14 threads and alone, since detailed routing of every net peaks at about 37.5 GB of the machine's 47; then the hand-off views, the base's whole sign-off run (`--record`, 10 threads, `RELEASE_SIGNOFF_CORES`) and after it the ECO revision's, with the checks beside them; on the base's final netlist `rc-correlation`, `scan-flush`, `reset-x-check`, `measure`, `netlist-bench` and the self-tests, on the ECO revision's `scan-flush`, `reset-x-check`, `netlist-bench-eco`, `eco-count` and its self-test. Every check runs when one before it fails; the target fails if any check or build did and lists the failed ones |
 | `make signoff-function` | the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), for the base design and for the ECO revision |
 | `make signoff-early` | the early sign-off of the placed database |
 | `make scan-flush` | shifts a pattern through every scan chain of the final netlist in Icarus (`scripts/scan_flush`) |
@@ -121,7 +121,7 @@ mutants, it had taken 31; synthesis took 4 minutes, the floorplan and I/O placem
 revisions 6 minutes 22 seconds (38 minutes of CPU), and the placed database's checks 77 s, 4 s, 135 s and 87 s
 (placement, floorplan, self-tests, early sign-off) one after another. The function sign-off is therefore pinned to
 8 cores (`SIGNOFF_CORES`) beside the flow's 4, and the placed database's checks run side by side (103 s in r12, against 303 s one after
-another); CI's own time with these changes is read at the next landing. In run r12 at `NUM_CORES` = 14, with nothing
+another); CI of commit 9d7cafb, the first with these changes, failed after 534 s: the flow's Makefile, run under the job server of the parallel make, asked for a floorplan file before the step that writes it had run; it is now run serially (`-j1`) wherever it makes more than one step, and CI's time with these changes is read at the next landing. In run r12 at `NUM_CORES` = 14, with nothing
 else running, the base flow took 2 hours 10 minutes from synthesis to GDS (detailed routing 56 minutes), and the
 timing ECO 59 minutes: sign-off's extraction of the base 5, the repair 2, the routing of every net 45 and the final
 report and GDS 7.
