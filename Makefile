@@ -399,7 +399,12 @@ eco-count-selftest:
 	@grep "FAIL clock of .*eco_count_selftest_clock" build/eco/eco_count_selftest.log
 	@echo "eco_count failed on both defects, as it must"
 
-.PHONY: eco-function eco-final eco-final-build eco-synth eco-count eco-count-selftest
+# Setup of the ECO revision's placed database before detailed routing, through the price rule's cells, on placement
+# parasitics at the slow corner (scripts/eco_timing.tcl): a probe, not a sign-off figure
+eco-timing:
+	PROBE_ODB=price_rule_groute.odb $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=eco_timing
+
+.PHONY: eco-function eco-final eco-final-build eco-synth eco-count eco-count-selftest eco-timing
 
 # Side run of the clock-tree stage on the base's placement, in a flow variant of its own (runs/r07-clock-tree-probes.rst),
 # with the flow's switches given on the command line (FXD_GATE_CLONES, FXD_GATE_LEAVES, FXD_CLOCK_BALANCE, FXD_CTS_NO_REPAIR,

@@ -96,6 +96,7 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make eco-function`, `make eco-final` | the functional ECO (`eco/price_rule.tcl`) on the base's final database (the timing ECO's), in the flow variant `fxd_eco`: placed only, or routed and taken to the final views, every net routed again as in the timing ECO |
 | `make eco-synth` | the ECO revision's RTL synthesized as the flow does, for the equivalence proof of the ECO netlist |
 | `make eco-count` | what the functional ECO changed against the base database (`scripts/eco_count`; `make eco-count-selftest` must fail on two defects) |
+| `make eco-timing` | setup at SS of the ECO revision's placed database before its detailed routing, on placement parasitics, worst of the design and through the price rule's 9 flops and 105 gates (`scripts/eco_timing.tcl`): a probe that the ECO script, which repairs no timing, does not make itself |
 | `make rc-correlation` | per-layer wire RC fitted to the sign-off extraction of the routed database, against the flow's values (`scripts/rc_correlation`; `make rc-correlation-selftest` must fail on a truncated SPEF) |
 | `make gatesim-case` | the five-cell case in which Verilator leaves a port's gate stale behind a scan flop (`tests/cases/gatesim_scan_flop`) |
 | `make views-slow`, `make views-fast` | the base design's Liberty timing view of one corner, each in a session of its own; the slow one also writes the LEF abstract and the pin order |
