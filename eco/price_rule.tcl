@@ -335,7 +335,10 @@ foreach cell $cells {
   set is_flop [regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]
   if {$is_flop} {
     set master_name SDFHx${drive}_ASAP7_75t_$flavour
-    set inst_name u_decision.$name
+    # Brackets escaped as the flow's own register names have them in the database (g_lane\[2\].u_lane...): with
+    # bare brackets the SPEF that extraction writes names the flop as the reader never finds it, and the flow's
+    # report and views of r14's ECO revision read 8 nets of the lane flops without parasitics (STA-1650)
+    set inst_name u_decision.[string map {[ {\[} ] {\]}} $name]
   } else {
     set inst_name eco_price_[string trim $name _]
   }
