@@ -173,10 +173,13 @@ proc fxd_eco_load_groups {loads max_group} {
 }
 
 # Slew that repair_design leaves, on nets whose routed wires it does not read as over the limit: size each driver
-# up, then give the loads that are still over buffers of their own, one at the centre of each group of at most
-# max_group of them that lie near each other. On r11 the loads left over were the scan enable inputs of 30 clock
+# up, then give every load of a net that is still over buffers of their own, one at the centre of each group of at
+# most max_group of them that lie near each other. On r11 the loads left over were the scan enable inputs of 30 clock
 # gates on two nets of 69 and 71 loads, spread over the group contexts, which one buffer at their common centre
-# would leave on one long net again. Returns a line of counts.
+# would leave on one long net again. On r14, buffering only the 2 loads over the aim of one such net of 63 loads
+# (net12678, 56 um wide) left the other 61 on its long wire, and routing every net again took 7 of them and the new
+# buffer's input from under the 300 ps aim to up to 323.7 ps at FF in sign-off's extraction: so the whole net is
+# split. Returns a line of counts.
 proc fxd_eco_slew_fix {block reports buffer max_group} {
   set nets [fxd_eco_pin_nets [fxd_eco_slew_pins $reports/eco_slew_1.rpt]]
   set resized 0
@@ -202,7 +205,7 @@ proc fxd_eco_slew_fix {block reports buffer max_group} {
   set ports 0
   set drivers_over 0
   dict for {name pins} $nets {
-    set loads {}
+    set over 0
     foreach pin $pins {
       # A port over the limit keeps its driver, sized up above: the buffers go at cells' pins only
       if {[string first "/" $pin] < 0} {
@@ -219,11 +222,16 @@ proc fxd_eco_slew_fix {block reports buffer max_group} {
         incr drivers_over
         continue
       }
+      incr over
+    }
+    if {$over == 0} {
+      continue
+    }
+    # Every load pin of the net, over the aim or not; ports that the net drives stay on it
+    set loads {}
+    foreach pin_object [get_pins -quiet -of_objects [get_nets [fxd_eco_literal $name]] -filter "direction==input"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin_object]]
       lappend loads [list $pin_object {*}[$inst getLocation]]
-    }
-    if {[llength $loads] == 0} {
-      continue
     }
     foreach group [fxd_eco_load_groups $loads $max_group] {
       set xs 0
@@ -243,7 +251,8 @@ proc fxd_eco_slew_fix {block reports buffer max_group} {
         insert_buffer -buffer_cell $buffer -net [get_nets [fxd_eco_literal $name]] -load_pins $group_pins \
           -location [list $x $y] -buffer_name eco_slew_buf -net_name eco_slew_net
       }
-      puts "ECO slew: $name, $count of its [llength $pins] loads over the limit given a buffer at [format {%.1f %.1f} $x $y] um"
+      puts "ECO slew: $name ($over of its [llength $loads] loads over the limit): a buffer for $count of them at\
+        [format {%.1f %.1f} $x $y] um"
       incr buffers
     }
     incr buffered
