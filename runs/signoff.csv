@@ -5,35 +5,34 @@ fxd,bench_latency_cycles,12
 fxd,bench_payload_gbps,103.92
 fxd,bench_traffic_end_ns,33226.1
 fxd,bench_traffic_start_ns,27897.7
-fxd,cell_area_um2,14940.1
+fxd,cell_area_um2,14932.3
 fxd,core_area_um2,36708.9
 fxd,die_area_um2,38429.6
 fxd,excepted_endpoints,336
 fxd,exceptions,10
-fxd,hold_slack_ns,0.008668
+fxd,hold_slack_ns,0.007953
 fxd,max_delays_ns,11.176
 fxd,period_ns,1.176
-fxd,power_mw,91.9292
-fxd,setup_slack_ns,0.027488
+fxd,power_mw,91.9235
+fxd,setup_slack_ns,0.02629
 fxd,synth_cells,81982
 fxd,timed_endpoints,62920
-fxd,wire_length_um,951028
+fxd,wire_length_um,950372
 fxd_eco,bench_cycles,28888
 fxd_eco,bench_ingress_gbps,108.84
 fxd_eco,bench_latency_cycles,12
 fxd_eco,bench_payload_gbps,103.92
 fxd_eco,bench_traffic_end_ns,33226.1
 fxd_eco,bench_traffic_start_ns,27897.7
-fxd_eco,cell_area_um2,13820.3
+fxd_eco,cell_area_um2,14946
 fxd_eco,core_area_um2,36708.9
 fxd_eco,die_area_um2,38429.6
 fxd_eco,excepted_endpoints,336
 fxd_eco,exceptions,10
-fxd_eco,hold_slack_ns,-0.060531
+fxd_eco,hold_slack_ns,0.007692
 fxd_eco,max_delays_ns,11.176
 fxd_eco,period_ns,1.176
-fxd_eco,power_mw,81.5228
-fxd_eco,setup_slack_ns,-0.497111
-fxd_eco,synth_cells,81547
-fxd_eco,timed_endpoints,59178
-fxd_eco,wire_length_um,926446
+fxd_eco,setup_slack_ns,0.013532
+fxd_eco,synth_cells,81878
+fxd_eco,timed_endpoints,62956
+fxd_eco,wire_length_um,953868
