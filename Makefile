@@ -363,10 +363,15 @@ eco-function: eco eco-rtl
 		|| (tail -20 build/eco/price_rule_synth.log; exit 1)
 	grep -E "cells$$|_ASAP7_|Chip area" build/eco/price_rule.stat
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/price_rule.tcl RUN_LOG_NAME_STEM=6_0_price_rule \
-		FXD_ECO_BASE=$(abspath $(ECO_BASE_ODB)) FXD_ECO_NETLIST=$(ECO_RULE_NETLIST) FXD_ECO_ROUTE=$(ECO_ROUTE)
+		FXD_ECO_BASE=$(abspath $(ECO_BASE_ODB)) FXD_ECO_NETLIST=$(ECO_RULE_NETLIST) FXD_ECO_ROUTE=$(ECO_ROUTE) \
+		FXD_ECO_SPEF_DIR=$(ECO_TAP_SPEF_DIR)
 
-# The ECO revision to its final views: the script with routing, then the flow's final report and GDS steps
+# The ECO revision to its final views: sign-off's extraction of the base's final database (the slack and electrical
+# checks, whose verdict is not judged here), from which the script reads the slew of the nets that it taps
+# (FXD_ECO_SPEF_DIR, eco/price_rule.tcl); the script with routing; then the flow's final report and GDS steps
 ECO_ROUTE = 0
+ECO_TAP_SPEF_DIR =
+ECO_SIGNOFF_FINAL = build/signoff-eco-base
 
 # It is kept while the base's final stage, the ECO's scripts and the RTL are unchanged in content.
 eco-final: eco
@@ -374,7 +379,10 @@ eco-final: eco
 		|| $(MAKE) --no-print-directory eco-final-build
 
 eco-final-build:
-	$(MAKE) --no-print-directory eco-function ECO_ROUTE=1
+	signoff run signoff/fxd.toml --only slack,electrical --out $(ECO_SIGNOFF_FINAL) > $(ECO_SIGNOFF_FINAL).log 2>&1 || true
+	tail -3 $(ECO_SIGNOFF_FINAL).log
+	test -s $(ECO_SIGNOFF_FINAL)/parasitics/SS.spef && test -s $(ECO_SIGNOFF_FINAL)/parasitics/FF.spef
+	$(MAKE) --no-print-directory eco-function ECO_ROUTE=1 ECO_TAP_SPEF_DIR=$(CURDIR)/$(ECO_SIGNOFF_FINAL)/parasitics
 	$(call eco_route,$(ECO_FUNCTION_VARIANT),$(ECO_FUNCTION_RESULTS),price_rule_groute.odb,price_rule.sdc,price_rule.rpt,\
 		$(ECO_ROUTE_MODE),)
 	python3 scripts/flow_stamp eco-save --eco fxd_eco --base $(FINAL_RESULTS) --results $(ECO_FUNCTION_RESULTS)

@@ -316,6 +316,64 @@ dict for {port nets} $inputs {
   puts "ECO: way hit $port is the AND of [join [lmap net $nets {$net getName}] { and }]"
 }
 
+# Buffer the taps on nets that are near the slew limit as routed. On r14 the rule's one load on the QN net of
+# g_lane[0].u_lane.tag_l1[8], an SDFHx1 with a 55 um scan link, took the net's slew from 274.3 ps in sign-off's
+# extraction of the base to 376.6 ps at SS after routing every net again, where the placement estimate had read
+# 226.9 ps. The slew of each net that the rule taps is therefore read from sign-off's extraction of the base
+# (FXD_ECO_SPEF_DIR, the parasitics folder of a sign-off run on it), at both corners; a net over FXD_ECO_TAP_SLEW
+# (ps) gives the rule its own buffer, placed at the net's driver, so that the net gains one input beside its driver
+# in place of the rule's loads. The default, 200 ps, leaves the net more than the 102 ps that the tap and routing
+# added on r14. Without FXD_ECO_SPEF_DIR (make eco-function alone) no tap is buffered, and the script says so.
+set taps [dict create]
+if {[info exists ::env(FXD_ECO_SPEF_DIR)] && $::env(FXD_ECO_SPEF_DIR) ne ""} {
+  set tap_limit [expr {[info exists ::env(FXD_ECO_TAP_SLEW)] ? $::env(FXD_ECO_TAP_SLEW) : 200.0}]
+  read_sdc [file rootname $base].sdc
+  set_propagated_clock [all_clocks]
+  foreach {corner file} {slow SS.spef fast FF.spef} {
+    set spef $::env(FXD_ECO_SPEF_DIR)/$file
+    if {![file exists $spef]} {
+      error "ECO: no sign-off extraction $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+  set tap_master [$db findMaster BUFx4f_ASAP7_75t_R]
+  set tap_index 0
+  foreach port [lsort [dict keys $inputs]] {
+    set net [dict get $inputs $port]
+    if {[string match eco_price_* [$net getName]]} {
+      continue
+    }
+    # The database's names carry the escapes that the timer's patterns want
+    set sta_net [get_nets -quiet [$net getName]]
+    if {[llength $sta_net] != 1} {
+      error "ECO: the timer finds [llength $sta_net] nets named [$net getName]"
+    }
+    set worst 0.0
+    foreach pin [get_pins -of_objects $sta_net] {
+      foreach key {slew_max_rise slew_max_fall} {
+        set worst [expr {max($worst, [get_property $pin $key])}]
+      }
+    }
+    if {$worst <= $tap_limit} {
+      continue
+    }
+    set driver [fxd_driver $net]
+    set buffer [odb::dbInst_create $block $tap_master eco_price_tap_$tap_index]
+    set output [odb::dbNet_create $block eco_price_net_tap_$tap_index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lappend new_insts $buffer
+    dict set taps $buffer [lrange [[$driver getInst] getLocation] 0 1]
+    dict set inputs $port $output
+    incr tap_index
+    puts [format "ECO: tap of %s on %s, %.1f ps as routed (over %.1f ps), behind buffer %s at its driver %s" $port \
+      [$net getName] $worst $tap_limit [$buffer getName] [[$driver getInst] getName]]
+  }
+  puts "ECO: [dict size $taps] taps buffered of [dict size $inputs] inputs, slew from $::env(FXD_ECO_SPEF_DIR)"
+} else {
+  puts "ECO: no sign-off extraction of the base given (FXD_ECO_SPEF_DIR): no tap is buffered"
+}
+
 # Create the rule's cells; its flops become scan flops under the rule's RTL name in u_decision
 set nets [dict create]
 proc fxd_net {name} {
@@ -437,6 +495,10 @@ for {set round 0} {$round < 50} {incr round} {
   }
 }
 
+# A tap buffer stands at its net's driver, whatever its loads pull
+dict for {inst location} $taps {
+  dict set positions $inst $location
+}
 foreach inst $new_insts {
   lassign [dict get $positions $inst] x y
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
