@@ -69,10 +69,16 @@ the base kept), equiv, rtl, gatesim, clocks, DRC, LVS and routing. Four failed:
 - electrical: at FF 15 pins over, up to 335.9 ps, all on ``net12678`` of the base (above), which routing every net
   again moved further; at SS 6 pins, up to 376.6 ps: the QN net of ``g_lane[0].u_lane.tag_l1[8]``, an SDFHx1 whose
   scan link runs 55 um west to ``u_csr_core.g_displacement[34].entry_value[7]/SI``, to which the ECO adds one more
-  load 12 um east (``eco_price_182/C``); and ``_125793_/B`` at 322.0 ps. The ECO script repairs no slew, and its
-  placement estimate read that net at 226.9 ps, so an estimate-based check in the script would not have found it.
-  Not fixed: the ECO needs the slew of the nets that it taps as routed, from sign-off's extraction of the base, as
-  the timing ECO has.
+  load 12 um east (``eco_price_182/C``); and ``_125793_/B`` at 322.0 ps, on net ``_061566_``, which the ECO does not
+  touch and which sign-off's extraction of the base read at 301.1 ps: routing every net a second time moved it by
+  21 ps. The ECO script repairs no slew, and its placement estimate read the tapped net at 226.9 ps against 274.3 ps
+  as routed in the base, so an estimate-based check in the script would not have found it. The script now reads
+  the slew of each net that it taps from sign-off's extraction of the base (``make eco-final`` runs the slack and
+  electrical checks on the base's final database first), and gives the rule its own buffer at the driver of any
+  such net over 200 ps (commit 3fb78ca): on r14's base it buffers 4 taps (289.2, 274.3, 246.6 and 238.1 ps), places
+  118 cells and moves none, and the rule's paths keep +173.2 ps of setup on placement parasitics. The net that
+  moved by itself is not addressed: the timing ECO's 300 ps aim leaves 20 ps for one routing of every net, and the
+  revision routes every net a second time.
 
 The project's own checks
 ========================

@@ -7,44 +7,32 @@ with ten SRAM macros: four dictionary copies, the group descriptors, the message
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The last whole sign-off is that of run r11 (`runs/r11-timing-eco.rst`), the
-timing ECO on r10's routed database, which is now the base design's final database: `signoff run signoff/fxd.toml
---record` (both modes `func` and `shift`, slow, typical and fast corners, extracted parasitics) on the database that
-`make eco` built then gave SIGNOFF FAIL, 26 checks passed. Slack passed every item and failed only because its two
-pending rows no longer matched a miss; they have been removed, so the one item left is electrical, open on its row
-in `signoff/pending`. Since r11 the timing ECO repairs on sign-off's own extraction with a slew aim of 300 ps and
-buffers the loads left over in groups (commit c58ef62 on, `runs/r12-signoff-extraction-eco.rst`). Runs r12 and r13
-built the base and that timing ECO from an empty build folder at 14 threads and came out the same: the base as r10,
-and the ECO's own session after routing read setup +26.3 ps at SS, hold +6.5 ps at FF and no pin over the slew limit
-(r12). Neither r12 nor r13 reached a sign-off verdict: r12's sign-off run was stopped with its machine, and r13
-(`make signoff` on a clean clone of commit 26c4939, `runs/r13-release.rst`) ran on a slower machine, where the base
-took 3 hours 25 minutes to GDS, and was stopped with the session before the ECO revision and the sign-off runs. r11's
-figures, from the files of commit 8729851:
+The design is **not signed off**. The last whole sign-off runs are those of run r14
+(`runs/r14-release-signoff.rst`), from `make signoff` on a clean clone at commit 3241223, whose base and timing ECO
+were those that r13 had built from an empty build folder:
 
-- slack: setup +27.5 ps at SS (r10: -22.2 ps), hold +8.7 ps at FF (r10: -8.3 ps at SS); met in both modes at
-  every corner;
-- electrical: slew 331 ps against 320 ps at FF on 31 pins, and 325 ps at SS on one pin (r10: 441 ps, 153 pins).
-  30 of those pins are the scan enable inputs of the group contexts' clock gates, on two nets of 69 and 71 loads
-  that the ECO's routing of every net left over the limit at the fast corner; the ECO's own session read one pin
-  over there. The repair on sign-off's own extraction (r12, r13) is meant to fix it, and its own session read no pin
-  over; no sign-off run has read it yet;
-- clocks: clock-pin slew 31.9 ps at TT against 60 ps, port-register skew 35.6 ps against 58.8 ps at SS;
-- gatesim, rtl, equiv, power (91.93 mW on the workload), IR drop (2.87%), DRC, LVS and routing pass.
+- `fxd` (the timing ECO's database, the base design's final one): SIGNOFF FAIL, 26 checks passed, electrical
+  failed. Slack passed at every corner in both modes: setup +26.3 ps at SS (+124.2 ps at TT, +172.2 ps at FF), hold
+  +8.0 ps at FF. The electrical miss is 8 pins over the 320 ps slew limit at FF (worst 323.7 ps), all loads of one
+  scan enable net of 63 loads over 56 um, whose 2 loads over the repair's 300 ps aim alone the timing ECO had
+  buffered; r11 had 31 pins on two such nets. The repair now splits every load of such a net behind buffers
+  (commit d9b5e1a); that ECO has not been routed and signed off here.
+- `fxd_eco` (the ECO revision): SIGNOFF FAIL, 24 checks passed (slack +13.5 ps setup, +7.7 ps hold; frozen, equiv,
+  rtl, gatesim, clocks, DRC, LVS and routing among them), and parasitics, power, IR and electrical failed. Its 8
+  new lane flops were named with bare brackets, which extraction's SPEF writes as the reader does not find, so 33
+  nets lost their parasitics and the power run stopped; the ECO script now names them as the flow's registers are
+  named (commit 34e6b4f). Its slew misses are the base's scan enable net at FF, a flop's net that the rule taps
+  at SS (376.6 ps), which the script now buffers from sign-off's extraction of the base (commit 3fb78ca), and one net
+  at 322.0 ps that was at 301.1 ps before the revision's routing of every net. Neither change has been routed yet.
 
-The timing ECO (`make eco`) repairs slew and capacitance, then setup with a margin of 40 ps and hold, on the routed
-base's extracted parasitics, and routes every net again on its guides (0 violations after 8 passes, 1 hour 58
-minutes at 14 threads). r10 had split each clock gate by its registers' placement before the tree
-(`runs/r10-gate-split-tree.rst`), which removed r08's clock-slew and most of its hold misses.
-
-The ECO revision `fxd_eco` (price required only for limit and stop-limit orders) was last routed and signed off on
-r08's database (run r09, `runs/r09-eco-changed-nets.rst`): SIGNOFF FAIL with slack (setup -497.1 ps on the rule's own
-path), clocks and electrical failed. Since then the rule keeps its flags per lane, beside each dictionary, with the
-way hit entering last (Funen-FXD decoder specification, section ECO revision), nine flops in place of three. On
-r11's final database the ECO script places 114 cells (9 flops, each on an existing leaf net of the `clk_core` tree
-and in an existing scan chain) and moves or resizes none, with 547 nets to route. The revision has not been routed
-or signed off on r10 or r11: routing every net again takes about two hours here, and routing the changed nets alone
-with the other wires held stood at 10 violations on r10 (`runs/r11-timing-eco.rst`). Its rows in `signoff/pending`
-still carry r09's figures. Hand-off views of both revisions are built by `make handoff`.
+The timing ECO (`make eco`) repairs slew and capacitance, then setup with a margin of 40 ps and hold, on sign-off's
+own extraction of the routed base, and routes every net again on its guides. r10 had split each clock gate by its
+registers' placement before the tree (`runs/r10-gate-split-tree.rst`), which removed r08's clock-slew and most of its
+hold misses. The ECO revision `fxd_eco` (price required only for limit and stop-limit orders) keeps the rule's flags
+per lane, beside each dictionary, with the way hit entering last (Funen-FXD decoder specification, section ECO
+revision); the ECO script places its cells (9 flops, each on an existing leaf net of the `clk_core` tree and in an
+existing scan chain), moves or resizes no existing cell, and routes every net again. Hand-off views of both
+revisions are built by `make handoff`, and were built in r14.
 
 RTL freeze is declared: the RTL is frozen from run r05 on. A change to the RTL after freeze needs a reason from a
 report, a review finding or a failing test, and names that reason (Funen-FXD decoder specification, section RTL
@@ -55,32 +43,31 @@ cycles, as the command notes). The core outline is fixed at 242.784 x 151.200 um
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | +27.5 ps (extracted), TT +141.7 ps, FF +193.4 ps; r10 before the timing ECO: -22.2 ps, 16 endpoints | r11 |
-| hold, every mode and corner | slack >= 0 | +8.7 ps at FF, +16.9 ps at TT, +22.7 ps at SS, both modes | r11 |
-| clock slew at registers | <= 60 ps | 31.9 ps at TT, no clock pin over | r11 |
-| electrical slew | <= 320 ps | 331 ps at FF (31 pins, 30 of them clock gates' scan enables), 325 ps at SS (1 pin); r10: 441 ps, 153 pins | r11 |
-| port-register skew, clk_core | within 58.8 ps of the mean | 35.6 ps at SS, 19.1 ps at FF (sign-off's port skew check and `make measure` agree) | r11 |
-| ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r11, bench `workload` on the RTL |
-| latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r11, bench `workload` on the RTL |
-| bench on the final netlist | passes | sign-off's gate-level runs pass; `make netlist-bench` on r11's final netlist was started and its result was lost with the build folder (not recorded) | r11 |
-| power on the workload | recorded | 91.93 mW, 57.95 mW of it the macros' Liberty estimate, 20.29 mW clock | r11 |
-| static IR drop per rail | <= 3% | 2.87% (20.1 mV) on VDD, 2.18% on VSS | r11 |
+| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | +26.3 ps (extracted), TT +124.2 ps, FF +172.2 ps; r10 before the timing ECO: -22.2 ps, 16 endpoints | r14 |
+| hold, every mode and corner | slack >= 0 | +8.0 ps at FF, +15.6 ps at TT, +16.3 ps at SS, both modes | r14 |
+| clock slew at registers | <= 60 ps | 31.6 ps at TT, no clock pin over | r14 |
+| electrical slew | <= 320 ps | 323.7 ps at FF (8 pins on one scan enable net), none over at SS and TT; r11: 331 ps, 31 pins; r10: 441 ps, 153 pins | r14 |
+| port-register skew, clk_core | within 58.8 ps of the mean | 35.9 ps at SS, 19.2 ps at FF (sign-off's port skew check and `make measure` agree) | r14 |
+| ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r14, bench `workload` on the RTL |
+| latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r14, bench `workload` on the RTL |
+| bench on the final netlist | passes | sign-off's gate-level runs pass; `make netlist-bench` ran past its limit of 1,200 s beside the sign-off runs (limit now 5,400 s) | r14 |
+| power on the workload | recorded | 91.92 mW, 57.95 mW of it the macros' Liberty estimate, 20.29 mW clock | r14 |
+| static IR drop per rail | <= 3% | 2.87% (20.1 mV) on VDD, 2.18% on VSS | r14 |
 | starting utilization | 53% | 53.33% | r08 |
-| final utilization | recorded | 64.70% | r11 |
+| final utilization | recorded | 64.68% | r14 |
 | outline | about 1.6:1 | core 242.784 x 151.200 um (1.61:1), die 247.104 x 155.520 um | r08 |
-| SLVT share of cells | <= 28% | 7.11% | r11 |
-| placed instances | about 50,000 | 100,558 placed cells with the 10 macros (2,081 clock gates; 350 cells added by the timing ECO) | r11 |
-| signal routing layers | M1 to M7 | M2 to M7; 0 violations after the timing ECO's routing | r11 |
-| DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r11 |
-| coverage | >= 90% of lines and branches | 100% of lines, 100% of branches | r11 |
-| ECO revision: setup at SS | slack >= 0 | -497.1 ps, 25 endpoints, TNS -1.96 ns, with the rule's flags in one pair (the price rule's path); the per-lane rule now committed read +183 ps on placement parasitics of r10's global-route database, not routed | r09, r10 probe |
-| ECO revision: hold | slack >= 0 | -60.5 ps at FF (68 endpoints) | r09 |
-| ECO revision: netlist equal to the patched RTL | proved | equiv and rtl pass | r09 |
-| ECO revision: changed cells | <= 200 moved or resized; new flops on leaf nets and chains | 0 moved or resized, 90 added (3 flops on existing leaf nets and chains) | r09 |
-| ECO revision: changed cells, per-lane rule | <= 200 moved or resized; new flops on leaf nets and chains | 0 moved or resized, 114 added (9 flops, each on an existing leaf net and chain; `make eco-count` passes), placed, not yet routed | r11 script |
-| ECO revision: DRC, LVS, routing | the specification's limits | pass | r09 |
+| SLVT share of cells | <= 28% | 7.12% | r14 |
+| placed instances | about 50,000 | 100,434 placed instances with the 10 macros (2,082 clock gates; the timing ECO's cells among them) | r14 |
+| signal routing layers | M1 to M7 | M2 to M7; 0 violations after the timing ECO's routing | r14 |
+| DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r14 |
+| coverage | >= 90% of lines and branches | 100% of lines, 100% of branches | r14 |
+| ECO revision: setup at SS | slack >= 0 | +13.5 ps (extracted); r09, with the rule's flags in one pair: -497.1 ps | r14 |
+| ECO revision: hold | slack >= 0 | +7.7 ps | r14 |
+| ECO revision: netlist equal to the patched RTL | proved | equiv and rtl pass (28 of 43,642 compare points rest on random cycles, as the command notes) | r14 |
+| ECO revision: changed cells | <= 200 moved or resized; new flops on leaf nets and chains | 0 moved or resized, 114 added (9 flops, each on an existing leaf net of the tree and in a chain; `make eco-count` passes) | r14 |
+| ECO revision: DRC, LVS, routing | the specification's limits | pass; parasitics, power, IR and electrical fail (see above) | r14 |
 
-The picture shows the routed design of r11, cells coloured by unit (blue ingress and tokenizer, green lanes, red
+The picture shows the routed design of r14 (the timing ECO's final database), cells coloured by unit (blue ingress and tokenizer, green lanes, red
 group engine, orange decision, record builder and egress, purple register port, grey cells that synthesis renamed)
 and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 
@@ -131,15 +118,18 @@ The project needs the machine's tools: `signoff` (the project's sign-off; only i
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
 Verilog. `.ci/run` installs the Debian packages that the checks use.
 
-Open items are in `signoff/pending`, one row each with its figure and cause; `runs/r11-timing-eco.rst` gives the last
-whole sign-off of the base, `runs/r10-gate-split-tree.rst` and `runs/r08-balanced-tree.rst` the ones before,
-`runs/r09-eco-changed-nets.rst` that of the ECO revision, `runs/r05-first-signoff.rst` the first, and
-`runs/r06-clock-leaves-rc.rst` and `runs/r07-clock-tree-probes.rst` the runs between. No row is listed as the
-command's fault. Not yet done: a sign-off run on the timing ECO that repairs on sign-off's extraction (r12, r13),
-which decides the electrical row; the ECO revision routed and signed off on that database; the release runs
-(`--release`) of both revisions; the flow's own timing view at global route against sign-off (r10's saved global-route
-database read -162.6 ps in a fresh session), the scan flush's capture, and the reset check with each reset alone.
-Release 1.0's notes are in `doc/release_notes.rst`; neither revision is signed off.
+Open items are in `signoff/pending`, one row each with its figure and cause; `runs/r14-release-signoff.rst` gives
+the last whole sign-off of both revisions, `runs/r11-timing-eco.rst`, `runs/r10-gate-split-tree.rst` and
+`runs/r08-balanced-tree.rst` the ones before, `runs/r09-eco-changed-nets.rst` the first of the ECO revision,
+`runs/r05-first-signoff.rst` the first, and `runs/r06-clock-leaves-rc.rst` and `runs/r07-clock-tree-probes.rst` the
+runs between. No row is listed as the command's fault. Not yet done: the timing ECO that splits a long net's loads
+and the ECO revision with its names and tap buffers, routed and signed off; the release runs (`--release`) of both
+revisions; a lock check from the release run, which in r13 and r14 ran in a clone outside the workspace where the
+lock check found no locked limits to compare and was not applicable; the netlist benches within their new limit; the
+flow's own timing view at global route against sign-off (r10's saved global-route database read -162.6 ps in a fresh
+session), the scan flush's capture, and the reset check with each reset alone. A full `make signoff` from an empty
+build folder takes about 7 hours on this machine. Release 1.0's notes are in `doc/release_notes.rst`; neither
+revision is signed off.
 
 The mutation check passes (28 of 30 mutants caught over all modules, 18 of 20 in control logic). Of the mutants it
 draws, four survive, and no test catches them, for these reasons:
