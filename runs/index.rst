@@ -23,7 +23,12 @@ is the worst hold slack, and area is the standard-cell area with macros.
    r11   2026-12-24  timing ECO, GDS    +27.5       0           +8.7     n/a         0      100,558 cells, 64.7% utilization
    r12   2026-12-24  timing ECO, GDS    +26.3 own   0 own       +6.5 own n/a         0      100,424 cells, 64.68% utilization
    r13   2026-12-24  timing ECO, GDS    +26.3 own   0 own       +6.5 own n/a         0      release build, stopped before sign-off
+   r14   2026-12-24  sign-off, both     +26.3       0           +8.0     n/a         0      100,424 cells, 64.68% utilization
    ====  ==========  =================  ==========  ==========  =======  ==========  =====  ===============================
 
 Figures marked ``own`` come from the stage's own timing session after routing, not from a sign-off run: r12's sign-off
 run was stopped with its machine before it ended.
+
+r14 is the first run since r11 with a whole sign-off run of the base, and the first of the ECO revision since r09
+(SIGNOFF FAIL on both, ``runs/r14-release-signoff.rst``); the ECO revision's own figures there are setup +13.5 ps
+and hold +7.7 ps.
