@@ -7,24 +7,24 @@ is the worst hold slack, and area is the standard-cell area with macros.
 
 .. table::
 
-   ====  ==========  =================  ==========  ==========  =======  ==========  =====  ===============================
-   run   date        stage reached      WNS (ps)    TNS (ns)    hold     overflow    DRC    area (um2)
-   ====  ==========  =================  ==========  ==========  =======  ==========  =====  ===============================
-   r01   2026-12-22  synthesis          not timed   not timed   n/a      n/a         n/a    19,325 (10,666 without macros)
-   r02   2026-12-22  global placement   +89.8       0           n/a      n/a         n/a    19,531 at the floorplan
-   r03   2026-12-22  detailed place     +51.0       0           n/a      n/a         n/a    55.9% utilization placed
-   r04   2026-12-22  global route       -4.95 cts   -0.009      -89.5    0           n/a    14,778 hold buffers
-   r05   2026-12-22  GDS, sign-off      -173.6      -3.67       -41.9    0           0      13,465 cells, 60.7% utilization
-   r06   2026-12-23  detailed route     +0.26 grt   0 grt       -114.3   0           209    9,741 hold buffers at the tree
-   r07   2026-12-23  clock tree, side   -82.40 cts  -0.55 cts   -78.8    0 (E)       n/a    seven side runs of the tree (E)
-   r08   2026-12-23  GDS, sign-off      -86.2       -0.87       -59.0    0           0      13,811 cells, 61.6% utilization
-   r09   2026-12-23  ECO GDS, sign-off  -497.1 eco  -1.96 eco   -60.5    0           0 eco  fxd_eco: 90 cells added to r08
-   r10   2026-12-24  GDS, sign-off      -22.2       -0.16       -8.3     0           0      100,208 cells, 64.6% utilization
-   r11   2026-12-24  timing ECO, GDS    +27.5       0           +8.7     n/a         0      100,558 cells, 64.7% utilization
-   r12   2026-12-24  timing ECO, GDS    +26.3 own   0 own       +6.5 own n/a         0      100,424 cells, 64.68% utilization
-   r13   2026-12-24  timing ECO, GDS    +26.3 own   0 own       +6.5 own n/a         0      release build, stopped before sign-off
-   r14   2026-12-24  sign-off, both     +26.3       0           +8.0     n/a         0      100,424 cells, 64.68% utilization
-   ====  ==========  =================  ==========  ==========  =======  ==========  =====  ===============================
+   ====  ==========  =================  ==========  ==========  ========  ==========  =====  ===============================
+   run   date        stage reached      WNS (ps)    TNS (ns)    hold      overflow    DRC    area (um2)
+   ====  ==========  =================  ==========  ==========  ========  ==========  =====  ===============================
+   r01   2026-12-22  synthesis          not timed   not timed   n/a       n/a         n/a    19,325 (10,666 without macros)
+   r02   2026-12-22  global placement   +89.8       0           n/a       n/a         n/a    19,531 at the floorplan
+   r03   2026-12-22  detailed place     +51.0       0           n/a       n/a         n/a    55.9% utilization placed
+   r04   2026-12-22  global route       -4.95 cts   -0.009      -89.5     0           n/a    14,778 hold buffers
+   r05   2026-12-22  GDS, sign-off      -173.6      -3.67       -41.9     0           0      13,465 cells, 60.7% utilization
+   r06   2026-12-23  detailed route     +0.26 grt   0 grt       -114.3    0           209    9,741 hold buffers at the tree
+   r07   2026-12-23  clock tree, side   -82.40 cts  -0.55 cts   -78.8     0 (E)       n/a    seven side runs of the tree (E)
+   r08   2026-12-23  GDS, sign-off      -86.2       -0.87       -59.0     0           0      13,811 cells, 61.6% utilization
+   r09   2026-12-23  ECO GDS, sign-off  -497.1 eco  -1.96 eco   -60.5     0           0 eco  fxd_eco: 90 cells added to r08
+   r10   2026-12-24  GDS, sign-off      -22.2       -0.16       -8.3      0           0      100,208 cells, 64.6% utilization
+   r11   2026-12-24  timing ECO, GDS    +27.5       0           +8.7      n/a         0      100,558 cells, 64.7% utilization
+   r12   2026-12-24  timing ECO, GDS    +26.3 own   0 own       +6.5 own  n/a         0      100,424 cells, 64.68% utilization
+   r13   2026-12-24  timing ECO, GDS    +26.3 own   0 own       +6.5 own  n/a         0      release build, stopped before sign-off
+   r14   2026-12-24  sign-off, both     +26.3       0           +8.0      n/a         0      100,424 cells, 64.68% utilization
+   ====  ==========  =================  ==========  ==========  ========  ==========  =====  ===============================
 
 Figures marked ``own`` come from the stage's own timing session after routing, not from a sign-off run: r12's sign-off
 run was stopped with its machine before it ended.

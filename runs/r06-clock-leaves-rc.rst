@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 r06: split clock leaves, wire RC fitted to extraction, bench drive fix
-=====================================================================
+======================================================================
 
 ``make final NUM_CORES=10`` from synthesis to GDS, then the hand-off views and the whole sign-off run, on the frozen
 RTL. It differs from r05 in five ways, each taken from a cause that r05's reports showed:

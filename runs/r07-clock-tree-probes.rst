@@ -1,6 +1,6 @@
-====================================================
+=========================================================
 r07: side runs of the clock-tree stage on r06's placement
-====================================================
+=========================================================
 
 Seven side runs of the clock-tree stage, each from r06's placed database (``3_place.odb``) in a flow variant of its
 own, to find a tree whose skew the repair can close. None changed the flow's default: each is switched on by a

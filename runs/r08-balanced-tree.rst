@@ -9,7 +9,7 @@ runs went with it: the second balance on global-route parasitics inside the glob
 of the functional ECO on r05's final database.
 
 Second balance in the global-route hook (side run rbE)
-=====================================================
+======================================================
 
 r07 had balanced E's global-route database again on global-route parasitics and read the hold miss before repair
 fall from -122.7 to -48.0 ps, with the 1,894 new buffers left where the balance put them (on their loads' pins,
@@ -86,15 +86,15 @@ and 1,157,119 um). The repair with global-route parasitics, in the stage's own s
 
 .. table:: Repair at global route, ``func`` constraints with ``scan_en`` free
 
-   ==============================  =============  ======================
-   figure                          before repair  after repair
-   ==============================  =============  ======================
-   setup WNS                       -201.7 ps      +0.001 ps
-   setup TNS                       -6.79 ns       0
-   setup endpoints                 124            0
-   hold WNS (with the 10 ps margin) -147.2 ps     -37.9 ps
-   hold endpoints                  1,202          not reported
-   ==============================  =============  ======================
+   ================================  =============  ======================
+   figure                            before repair  after repair
+   ================================  =============  ======================
+   setup WNS                         -201.7 ps      +0.001 ps
+   setup TNS                         -6.79 ns       0
+   setup endpoints                   124            0
+   hold WNS (with the 10 ps margin)  -147.2 ps      -37.9 ps
+   hold endpoints                    1,202          not reported
+   ================================  =============  ======================
 
 The setup repair resized 546 cells (399 of them a threshold-voltage swap) and inserted 16 buffers; the hold repair
 inserted 128 buffers in 13 minutes and stopped with RSZ-0064 at ``u_tokenizer.u_align.carry_tag_q[7]`` (SI). The

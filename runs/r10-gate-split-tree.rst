@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 r10: clock gates split at their registers, and the price rule per lane
-=====================================================================
+======================================================================
 
 r10 is the whole flow from synthesis with one change to the clock-tree stage: every clock gate is split by its
 registers' placement before the tree is built (``flow/cts_pre.tcl``). The functional ECO ``fxd_eco`` was built on
