@@ -59,6 +59,8 @@ ready are both 1. Once valid is 1, the sender keeps it and its data unchanged un
   The two beats of a record follow each other with no other record between them, and the second carries ``rec_last``.
   A new beat can follow in the cycle after each transfer, so with ``rec_ready`` held at 1 a record takes two cycles.
 * Events: ``rej_valid`` and ``rej_event`` come from flops, and ``rej_ready`` feeds only the event register's control.
+  Outside a core reset, ``rej_event`` keeps its value in every cycle in which ``rej_valid`` is 0, so that the session
+  manager's register may load it in any cycle; before the first event its value is undefined.
 
 ``rec_valid`` and ``rej_valid`` are 0 while the core is in reset. A record that was half sent when the core reset
 began is not finished.

@@ -175,6 +175,9 @@ module fxd_tb;
   int rej_ready_percent = 100;
   bit rej_waiting = 0;
   bit [47:0] rej_held;
+  // Outside a core reset rej_event keeps its value while rej_valid is 0 (interface, section Streaming ports)
+  bit rej_offered = 0;
+  bit [47:0] rej_last;
   int rej_taken = 0;
 
   // Resets, quiesce and the register port
@@ -3163,7 +3166,12 @@ module fxd_tb;
     if (!rst_core_n) begin
       rej_ready <= 0;
       rej_waiting = 0;
+      rej_last = rej_event;
     end else begin
+      if (rej_offered && !rej_valid && rej_event !== rej_last)
+        bench::fail("rej_event changed while rej_valid was 0");
+      rej_last = rej_event;
+      rej_offered |= rej_valid;
       if (rej_waiting && !rej_valid)
         bench::fail("rej_valid fell before its event was taken");
       else if (rej_waiting && rej_event != rej_held)

@@ -131,13 +131,15 @@ session), the scan flush's capture, and the reset check with each reset alone. A
 build folder takes about 7 hours on this machine. Release 1.0's notes are in `doc/release_notes.rst`; neither
 revision is signed off.
 
-The mutation check passes (28 of 30 mutants caught over all modules, 18 of 20 in control logic). Of the mutants it
-draws, four survive, and no test catches them, for these reasons:
+The mutation check passes (29 of 30 mutants caught over all modules, 18 of 20 in control logic, in a `--only
+bench,mutants` run at this commit). The output gate of the reject queue, stuck open, had survived: it reloads the
+event register while `rej_valid` is 0. The interface now states that `rej_event` keeps its value while `rej_valid` is
+0 outside a core reset (interface, section Streaming ports), and the bench checks it in every cycle, which catches
+that mutant in test `fields`. Of the mutants it draws, three survive, and no test catches them, for these reasons:
 
 | mutant | why no test catches it |
 |---|---|
 | `rtl/fxd_numeric_point.sv` line 36, `seen \| point[j]` inverted for byte 11 of lane 2 | only a value of 12 bytes or more reaches byte 11 in lane 2, which needs empty fields in lanes 1 and 2; that is a `SYNTAX` reject, which takes precedence, so no record or event differs |
-| `rtl/fxd_reject_queue.sv` line 94, the output gate's enable stuck at 1 | it reloads the output register only while `rej_valid` is low, when `rej_event` is undefined; the difference is clock power |
 | `rtl/fxd_csr_front.sv` line 71, `request` stuck at 0 in `!request` | it shows only if the register port's core half is reset alone by a `rst_csr_n` pulse shorter than one `clk_csr` period, which the interface does not allow (at least four cycles) |
 | `rtl/fxd_group_contexts.sv` line 230, the write of context 29 | the queue would need 29 waiting checks; the 32 descriptor credits keep it at 26 or fewer, and the deepest queue in any bench run was 23 |
 
