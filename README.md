@@ -109,7 +109,7 @@ mutants, it had taken 31; synthesis took 4 minutes, the floorplan and I/O placem
 revisions 6 minutes 22 seconds (38 minutes of CPU), and the placed database's checks 77 s, 4 s, 135 s and 87 s
 (placement, floorplan, self-tests, early sign-off) one after another. The function sign-off is therefore pinned to
 8 cores (`SIGNOFF_CORES`) beside the flow's 4, and the placed database's checks run side by side (103 s in r12, against 303 s one after
-another); CI of commit 9d7cafb, the first with these changes, failed after 534 s: the flow's Makefile, run under the job server of the parallel make, asked for a floorplan file before the step that writes it had run; it is now run serially (`-j1`) wherever it makes more than one step, and CI's time with these changes is read at the next landing. In run r12 at `NUM_CORES` = 14, with nothing
+another); CI of commit 9d7cafb, the first with these changes, failed after 534 s: the flow's Makefile, run under the job server of the parallel make, asked for a floorplan file before the step that writes it had run; it is now run serially (`-j1`) wherever it makes more than one step. `.ci/run` on a clean clone of commit af77556 with an empty HOME then passed in 4,211 s, at a lower priority beside a 14-thread routing run; CI's own time is read at the next landing. In run r12 at `NUM_CORES` = 14, with nothing
 else running, the base flow took 2 hours 10 minutes from synthesis to GDS (detailed routing 56 minutes), and the
 timing ECO 59 minutes: sign-off's extraction of the base 5, the repair 2, the routing of every net 45 and the final
 report and GDS 7.
