@@ -90,5 +90,11 @@ port-register skew 35.9 ps at SS and 19.2 ps at FF for ``clk_core``. On the ECO 
 tree and in chains), and ``eco-count-selftest`` failed on both defects, as it must.
 
 ``make netlist-bench`` and ``make netlist-bench-eco`` failed: their workload runs ran past the script's limit of
-1,200 s beside the sign-off runs on this machine. The limit is now 5,400 s; the base's workload alone on the
-netlist is recorded in r15.
+1,200 s beside the sign-off runs on this machine. With the limit at 5,400 s, ``scripts/netlist_bench`` on the base's
+final netlist, run again beside the next run's routing, ended after 4,089 s (68 minutes of simulation) with BENCH
+FAIL: the register port never acknowledged a write. The first, to 0x3088, timed out at cycle 25,591, and every
+later one timed out in turn until the watchdog at 600 us. Sign-off's gatesim runs of the same bench on the same
+netlist, with cells from Liberty, pass (24 of 24). The check simulates the kit's Verilog cell models in Verilator at
+zero delay, where a clock gate's latch and the flops that it clocks can race (the sign-off command's own help names
+that race); that is the first suspect, not shown. r08's netlist had passed this check. This is a listed miss of the
+project's own check; ``signoff/pending`` takes only the command's checks, so it stands in the README and here.

@@ -50,7 +50,7 @@ cycles, as the command notes). The core outline is fixed at 242.784 x 151.200 um
 | port-register skew, clk_core | within 58.8 ps of the mean | 35.9 ps at SS, 19.2 ps at FF (sign-off's port skew check and `make measure` agree) | r14 |
 | ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r14, bench `workload` on the RTL |
 | latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r14, bench `workload` on the RTL |
-| bench on the final netlist | passes | sign-off's gate-level runs pass; `make netlist-bench` ran past its limit of 1,200 s beside the sign-off runs (limit now 5,400 s) | r14 |
+| bench on the final netlist | passes | sign-off's gate-level runs pass (24 of 24). `make netlist-bench` **fails**: in r14's `make signoff` it ran past its limit of 1,200 s beside the sign-off runs (limit now 5,400 s); run again alone on the same netlist it ended in 4,089 s with the register port never acknowledging a write (the first, to 0x3088, timed out at cycle 25,591), cause not found | r14 |
 | power on the workload | recorded | 91.92 mW, 57.95 mW of it the macros' Liberty estimate, 20.29 mW clock | r14 |
 | static IR drop per rail | <= 3% | 2.87% (20.1 mV) on VDD, 2.18% on VSS | r14 |
 | starting utilization | 53% | 53.33% | r08 |
@@ -124,7 +124,7 @@ the last whole sign-off of both revisions, `runs/r11-timing-eco.rst`, `runs/r10-
 `runs/r05-first-signoff.rst` the first, and `runs/r06-clock-leaves-rc.rst` and `runs/r07-clock-tree-probes.rst` the
 runs between. No row is listed as the command's fault. Not yet done: the timing ECO that splits a long net's loads
 and the ECO revision with its names and tap buffers, routed and signed off; the release runs (`--release`) of both
-revisions; a lock check from the release run, which in r13 and r14 ran in a clone outside the workspace where the
+revisions; the project's netlist bench, which fails on r14's final netlist (the register port never acknowledges in the kit's Verilog cell models at zero delay, where sign-off's gatesim passes; a clock gate's latch racing the flops that it clocks in Verilator is the first suspect, not yet shown), and which has no row in `signoff/pending` because that list takes only the command's own checks; a lock check from the release run, which in r13 and r14 ran in a clone outside the workspace where the
 lock check found no locked limits to compare and was not applicable; the netlist benches within their new limit; the
 flow's own timing view at global route against sign-off (r10's saved global-route database read -162.6 ps in a fresh
 session), the scan flush's capture, and the reset check with each reset alone. A full `make signoff` from an empty
