@@ -35,9 +35,9 @@ For the base ``fxd`` (run r14) every check of the command passes but electrical:
 mutants, gatesim, rtl, equiv), timing (slack: setup +26.3 ps at SS, hold +8.0 ps at FF, both modes; clocks:
 clock-pin slew 31.6 ps at TT, port-register skew 35.9 ps at SS), layout (drc, lvs, routing, grid, placement,
 macros), power (91.92 mW on the workload) and IR drop (2.87%). The project's own checks on its final netlist pass:
-scan flush, reset X check, measure (17 rows) and the RC correlation; the workload on the final netlist (``make
-netlist-bench``) ran past the script's limit of 1,200 s beside the sign-off runs and failed, so it is not recorded
-as passing.
+scan flush, reset X check, measure (17 rows) and the RC correlation. The workload on the final netlist in the kit's
+Verilog cell models (``make netlist-bench``) fails: the register port never acknowledges a write there, where
+sign-off's gatesim of the same bench on the same netlist passes; its cause is not found.
 
 For ``fxd_eco`` (run r14) slack (setup +13.5 ps, hold +7.7 ps), frozen (the base's macros, clock tree, ports, pin
 order and outline kept), equiv, rtl, gatesim, clocks, crossings, DRC, LVS and routing pass. Its own checks pass:
@@ -63,7 +63,9 @@ What stays open
    ``fxd_eco``                                                         enable net, and one net moved by a second routing
                                                                        of every net; taps on nets over 200 ps are now
                                                                        buffered, not yet built
-   netlist benches             past 1,200 s (r14)                      the limit, now 5,400 s; not yet run within it
+   netlist bench, ``fxd``      register port never acknowledges a      not found; sign-off's gatesim passes; a clock gate
+                               write (r14's netlist, 4,089 s)          latch racing its flops at zero delay is suspected
+   netlist bench, ``fxd_eco``  past 1,200 s (r14)                      the limit, now 5,400 s; not yet run within it
    ==========================  ======================================  ====================================================
 
 Estimates
