@@ -8,7 +8,7 @@ specification, section ECO revision). ``make handoff`` writes the views of each 
 ``build/handoff/fxd_eco/``: GDS, LEF abstract, Liberty for the slow and fast corners, final netlist, SPEF, the SDC
 of each mode, routed DEF and pin order (integration notes, section Views).
 
-Neither revision is signed off. 1.0 is a hand-off of the views as they stand, for integration trials, with every
+The base ``fxd`` is signed off by run r15; the ECO revision is not. 1.0 is a hand-off of the views as they stand, for integration trials, with every
 open item below; it is not a tape-out release.
 
 Verdicts
@@ -23,6 +23,11 @@ clean clone at commit 3241223, on the base and timing ECO that r13 built from an
 
 - ``fxd``: SIGNOFF FAIL, 26 checks passed; electrical failed on 8 pins over the slew limit at FF (worst 323.7 ps),
   all loads of one scan enable net.
+
+Run r15 (``runs/r15-scan-enable-split.rst``) built the timing ECO again at commit d9b5e1a, with that net's loads
+split behind buffers, on the same base: ``signoff run signoff/fxd.toml --record`` gave **SIGNOFF PASS** for
+``fxd`` (27 checks passed, setup +24.7 ps at SS, hold +7.8 ps at FF, no pin over the slew limit). It is not a
+``make signoff`` from an empty build folder, and the ECO revision was not built on it.
 - ``fxd_eco``: SIGNOFF FAIL, 24 checks passed; parasitics, power, IR and electrical failed.
 
 The lock check was not applicable in either run: the clone stood outside the workspace, where no locked limits lay
@@ -52,10 +57,7 @@ What stays open
    ==========================  ======================================  ====================================================
    item                        best figure                             cause
    ==========================  ======================================  ====================================================
-   electrical slew, ``fxd``    323.7 ps against 320 ps at FF, 8 pins   one scan enable net of 63 loads over 56 um, of
-                               (r14)                                   which the timing ECO buffered only the 2 loads
-                                                                       over its aim; the repair now splits the whole
-                                                                       net, not yet signed off
+   electrical slew, ``fxd``    passes in r15 (323.7 ps at FF in r14)   closed by splitting the long net's loads (r15)
    parasitics, power, IR,      33 nets without parasitics; power and   the ECO's 8 lane flops named with bare brackets;
    ``fxd_eco``                 IR stopped (r14)                        the script now names them as the flow does, not
                                                                        yet built

@@ -24,6 +24,7 @@ is the worst hold slack, and area is the standard-cell area with macros.
    r12   2026-12-24  timing ECO, GDS    +26.3 own   0 own       +6.5 own  n/a         0      100,424 cells, 64.68% utilization
    r13   2026-12-24  timing ECO, GDS    +26.3 own   0 own       +6.5 own  n/a         0      release build, stopped before sign-off
    r14   2026-12-24  sign-off, both     +26.3       0           +8.0      n/a         0      100,424 cells, 64.68% utilization
+   r15   2026-12-25  sign-off PASS      +24.7       0           +7.8      n/a         0      100,431 cells, 64.69% utilization
    ====  ==========  =================  ==========  ==========  ========  ==========  =====  ===============================
 
 Figures marked ``own`` come from the stage's own timing session after routing, not from a sign-off run: r12's sign-off

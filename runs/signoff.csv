@@ -5,19 +5,19 @@ fxd,bench_latency_cycles,12
 fxd,bench_payload_gbps,103.92
 fxd,bench_traffic_end_ns,33226.1
 fxd,bench_traffic_start_ns,27897.7
-fxd,cell_area_um2,14932.3
+fxd,cell_area_um2,14933.2
 fxd,core_area_um2,36708.9
 fxd,die_area_um2,38429.6
 fxd,excepted_endpoints,336
 fxd,exceptions,10
-fxd,hold_slack_ns,0.007953
+fxd,hold_slack_ns,0.007812
 fxd,max_delays_ns,11.176
 fxd,period_ns,1.176
-fxd,power_mw,91.9235
-fxd,setup_slack_ns,0.02629
+fxd,power_mw,91.925
+fxd,setup_slack_ns,0.024707
 fxd,synth_cells,81982
 fxd,timed_endpoints,62920
-fxd,wire_length_um,950372
+fxd,wire_length_um,950561
 fxd_eco,bench_cycles,28888
 fxd_eco,bench_ingress_gbps,108.84
 fxd_eco,bench_latency_cycles,12

@@ -7,16 +7,21 @@ with ten SRAM macros: four dictionary copies, the group descriptors, the message
 
 ![layout](runs/layout.png)
 
-The design is **not signed off**. The last whole sign-off runs are those of run r14
-(`runs/r14-release-signoff.rst`), from `make signoff` on a clean clone at commit 3241223, whose base and timing ECO
-were those that r13 had built from an empty build folder:
+The base design `fxd` is **signed off** by run r15 (`runs/r15-scan-enable-split.rst`): `signoff run
+signoff/fxd.toml --record` on the timing ECO's database built at commit d9b5e1a gave SIGNOFF PASS, every check
+passed or had nothing to judge. Slack passed at every corner in both modes (setup +24.7 ps at SS, hold +7.8 ps at
+FF), electrical passed with no pin over the slew limit, and gatesim, rtl, equiv, power, IR, DRC, LVS, clocks and
+mutants passed. The run was made in a clone outside the workspace, so its lock check found no locked limits to
+compare and was not applicable; the limits applied are the committed copies in `signoff/`. It was not `make signoff`
+from an empty build folder: the base's stages were kept from r13 by content stamp, and the ECO revision was not
+built in it. The ECO revision is not signed off.
 
-- `fxd` (the timing ECO's database, the base design's final one): SIGNOFF FAIL, 26 checks passed, electrical
-  failed. Slack passed at every corner in both modes: setup +26.3 ps at SS (+124.2 ps at TT, +172.2 ps at FF), hold
-  +8.0 ps at FF. The electrical miss is 8 pins over the 320 ps slew limit at FF (worst 323.7 ps), all loads of one
-  scan enable net of 63 loads over 56 um, whose 2 loads over the repair's 300 ps aim alone the timing ECO had
-  buffered; r11 had 31 pins on two such nets. The repair now splits every load of such a net behind buffers
-  (commit d9b5e1a); that ECO has not been routed and signed off here.
+The sign-off runs before it are those of run r14 (`runs/r14-release-signoff.rst`), from `make signoff` on a clean
+clone at commit 3241223, whose base and timing ECO were those that r13 had built from an empty build folder:
+
+- `fxd` in r14: SIGNOFF FAIL, 26 checks passed, electrical failed on 8 pins over the 320 ps slew limit at FF (worst
+  323.7 ps), all loads of one scan enable net of 63 loads over 56 um, whose 2 loads over the repair's 300 ps aim
+  alone the timing ECO had buffered. r15's repair splits every load of such a net behind buffers (commit d9b5e1a).
 - `fxd_eco` (the ECO revision): SIGNOFF FAIL, 24 checks passed (slack +13.5 ps setup, +7.7 ps hold; frozen, equiv,
   rtl, gatesim, clocks, DRC, LVS and routing among them), and parasitics, power, IR and electrical failed. Its 8
   new lane flops were named with bare brackets, which extraction's SPEF writes as the reader does not find, so 33
@@ -43,21 +48,21 @@ cycles, as the command notes). The core outline is fixed at 242.784 x 151.200 um
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | +26.3 ps (extracted), TT +124.2 ps, FF +172.2 ps; r10 before the timing ECO: -22.2 ps, 16 endpoints | r14 |
-| hold, every mode and corner | slack >= 0 | +8.0 ps at FF, +15.6 ps at TT, +16.3 ps at SS, both modes | r14 |
-| clock slew at registers | <= 60 ps | 31.6 ps at TT, no clock pin over | r14 |
-| electrical slew | <= 320 ps | 323.7 ps at FF (8 pins on one scan enable net), none over at SS and TT; r11: 331 ps, 31 pins; r10: 441 ps, 153 pins | r14 |
+| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | +24.7 ps (extracted), TT +126.5 ps, FF +172.9 ps; r10 before the timing ECO: -22.2 ps, 16 endpoints | r15 |
+| hold, every mode and corner | slack >= 0 | +7.8 ps at FF, +16.3 ps at TT, +17.5 ps at SS, both modes | r15 |
+| clock slew at registers | <= 60 ps | 31.7 ps at TT, no clock pin over | r15 |
+| electrical slew | <= 320 ps | no pin over at any corner (electrical 13 of 13); r14: 323.7 ps at FF on 8 pins; r10: 441 ps, 153 pins | r15 |
 | port-register skew, clk_core | within 58.8 ps of the mean | 35.9 ps at SS, 19.2 ps at FF (sign-off's port skew check and `make measure` agree) | r14 |
 | ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r14, bench `workload` on the RTL |
 | latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r14, bench `workload` on the RTL |
 | bench on the final netlist | passes | sign-off's gate-level runs pass (24 of 24). `make netlist-bench` **fails**: in r14's `make signoff` it ran past its limit of 1,200 s beside the sign-off runs (limit now 5,400 s); run again alone on the same netlist it ended in 4,089 s with the register port never acknowledging a write (the first, to 0x3088, timed out at cycle 25,591), cause not found | r14 |
-| power on the workload | recorded | 91.92 mW, 57.95 mW of it the macros' Liberty estimate, 20.29 mW clock | r14 |
-| static IR drop per rail | <= 3% | 2.87% (20.1 mV) on VDD, 2.18% on VSS | r14 |
+| power on the workload | recorded | 91.92 mW, 57.95 mW of it the macros' Liberty estimate | r15 |
+| static IR drop per rail | <= 3% | 2.87% (20.1 mV) on VDD, 2.18% on VSS | r15 |
 | starting utilization | 53% | 53.33% | r08 |
-| final utilization | recorded | 64.68% | r14 |
+| final utilization | recorded | 64.69% | r15 |
 | outline | about 1.6:1 | core 242.784 x 151.200 um (1.61:1), die 247.104 x 155.520 um | r08 |
 | SLVT share of cells | <= 28% | 7.12% | r14 |
-| placed instances | about 50,000 | 100,434 placed instances with the 10 macros (2,082 clock gates; the timing ECO's cells among them) | r14 |
+| placed instances | about 50,000 | 100,431 placed cells with the 10 macros (sign-off's count; 2,082 clock gates) | r15 |
 | signal routing layers | M1 to M7 | M2 to M7; 0 violations after the timing ECO's routing | r14 |
 | DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r14 |
 | coverage | >= 90% of lines and branches | 100% of lines, 100% of branches | r14 |
@@ -118,18 +123,17 @@ The project needs the machine's tools: `signoff` (the project's sign-off; only i
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
 Verilog. `.ci/run` installs the Debian packages that the checks use.
 
-Open items are in `signoff/pending`, one row each with its figure and cause; `runs/r14-release-signoff.rst` gives
-the last whole sign-off of both revisions, `runs/r11-timing-eco.rst`, `runs/r10-gate-split-tree.rst` and
+Open items are in `signoff/pending`, one row each with its figure and cause; `runs/r15-scan-enable-split.rst` gives
+the base's SIGNOFF PASS, `runs/r14-release-signoff.rst` the last whole sign-off of both revisions, `runs/r11-timing-eco.rst`, `runs/r10-gate-split-tree.rst` and
 `runs/r08-balanced-tree.rst` the ones before, `runs/r09-eco-changed-nets.rst` the first of the ECO revision,
 `runs/r05-first-signoff.rst` the first, and `runs/r06-clock-leaves-rc.rst` and `runs/r07-clock-tree-probes.rst` the
-runs between. No row is listed as the command's fault. Not yet done: the timing ECO that splits a long net's loads
-and the ECO revision with its names and tap buffers, routed and signed off; the release runs (`--release`) of both
+runs between. No row is listed as the command's fault. Not yet done: the ECO revision with its names and tap buffers, on r15's base, routed and signed off; `make signoff`
+from an empty build folder with its SIGNOFF PASS; the release runs (`--release`) of both
 revisions; the project's netlist bench, which fails on r14's final netlist (the register port never acknowledges in the kit's Verilog cell models at zero delay, where sign-off's gatesim passes; a clock gate's latch racing the flops that it clocks in Verilator is the first suspect, not yet shown), and which has no row in `signoff/pending` because that list takes only the command's own checks; a lock check from the release run, which in r13 and r14 ran in a clone outside the workspace where the
 lock check found no locked limits to compare and was not applicable; the netlist benches within their new limit; the
 flow's own timing view at global route against sign-off (r10's saved global-route database read -162.6 ps in a fresh
 session), the scan flush's capture, and the reset check with each reset alone. A full `make signoff` from an empty
-build folder takes about 7 hours on this machine. Release 1.0's notes are in `doc/release_notes.rst`; neither
-revision is signed off.
+build folder takes about 7 hours on this machine. Release 1.0's notes are in `doc/release_notes.rst`; the base is signed off by r15, the ECO revision is not.
 
 The mutation check passes (29 of 30 mutants caught over all modules, 18 of 20 in control logic, in a `--only
 bench,mutants` run at this commit). The output gate of the reject queue, stuck open, had survived: it reloads the
