@@ -202,8 +202,8 @@ measure:
 	scripts/measure --csv build/measure/measure.csv --final-odb $(FINAL_RESULTS)/6_final.odb \
 		--spef-slow $(FINAL_RESULTS)/6_final.spef --spef-fast $(FINAL_RESULTS)/6_final.spef
 
-# The bench's workload run on the final netlist with the kit's Verilog cell models, where the sign-off command's
-# own gate-level runs fail (see signoff/pending); its self-test cuts one flop's input and must fail
+# The bench's workload run on the final netlist with the kit's Verilog cell models, beside the sign-off command's
+# own gate-level runs with its Liberty models; its self-test cuts one flop's input and must fail
 netlist-bench:
 	scripts/netlist_bench $(FINAL_NETLIST)
 
