@@ -243,9 +243,10 @@ signoff:
 	rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory eco NUM_CORES=$(RELEASE_CORES)
 	@mkdir -p $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory eco-final NUM_CORES=$(RELEASE_CORES) || echo "eco-final" >> $(SIGNOFF_STATUS)/failed
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j4 signoff-steps NUM_CORES=$(RELEASE_CORES) || status=1; \
+	@status=0; revision=1; \
+	$(MAKE) --no-print-directory eco-final NUM_CORES=$(RELEASE_CORES) || { echo "eco-final" >> $(SIGNOFF_STATUS)/failed; \
+		revision=0; }; \
+	$(MAKE) --no-print-directory -k -j4 signoff-steps NUM_CORES=$(RELEASE_CORES) SIGNOFF_ECO=$$revision || status=1; \
 	if [ -s $(SIGNOFF_STATUS)/failed ]; then sed 's/^/signoff: failed: /' $(SIGNOFF_STATUS)/failed; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check or build failed"; else echo "signoff: every check passed"; fi; \
 	exit $$status
@@ -256,7 +257,13 @@ define signoff_step
 	$(1) || echo "$(1)" >> $(SIGNOFF_STATUS)/failed
 endef
 
-signoff-steps: signoff-fxd signoff-fxd-checks signoff-fxd_eco signoff-fxd_eco-checks
+# The sign-off steps: the two runs, and the project's checks in three chains beside them. Every gate-level simulation
+# runs in one chain, one after another: each netlist bench's compilation peaks at several GB beside a sign-off run of
+# about 21 GB, and the scan and reset checks of both revisions share their work folders. Without the ECO revision's
+# final database (SIGNOFF_ECO=0, when its build failed) its steps are left out, rather than built again beside the
+# sign-off runs: a second detailed route there does not fit in memory.
+SIGNOFF_ECO = 1
+signoff-steps: signoff-fxd signoff-fxd-checks signoff-netsim $(if $(filter 1,$(SIGNOFF_ECO)),signoff-fxd_eco signoff-fxd_eco-checks)
 
 signoff-fxd: handoff-fxd
 	$(call signoff_step,signoff run signoff/fxd.toml --record -j $(RELEASE_SIGNOFF_CORES))
@@ -264,10 +271,16 @@ signoff-fxd: handoff-fxd
 # After the base's sign-off run, whose workload log measure reads
 signoff-fxd-checks: signoff-fxd
 	$(call signoff_step,$(MAKE) --no-print-directory rc-correlation)
+	$(call signoff_step,$(MAKE) --no-print-directory measure)
+
+# Gate-level simulations of both final netlists and the self-tests of the checks, which need only the final netlists
+signoff-netsim:
 	$(call signoff_step,$(MAKE) --no-print-directory scan-flush)
 	$(call signoff_step,$(MAKE) --no-print-directory reset-x-check)
-	$(call signoff_step,$(MAKE) --no-print-directory measure)
+	$(if $(filter 1,$(SIGNOFF_ECO)),$(call signoff_step,$(MAKE) --no-print-directory scan-flush FINAL_NETLIST=$(ECO_FINAL_NETLIST)))
+	$(if $(filter 1,$(SIGNOFF_ECO)),$(call signoff_step,$(MAKE) --no-print-directory reset-x-check FINAL_NETLIST=$(ECO_FINAL_NETLIST)))
 	$(call signoff_step,$(MAKE) --no-print-directory netlist-bench)
+	$(if $(filter 1,$(SIGNOFF_ECO)),$(call signoff_step,$(MAKE) --no-print-directory netlist-bench-eco))
 	$(call signoff_step,$(MAKE) --no-print-directory selftests)
 	$(call signoff_step,$(MAKE) --no-print-directory netlist-bench-selftest)
 
@@ -280,9 +293,6 @@ signoff-fxd_eco: signoff-eco-synth signoff-fxd
 	$(call signoff_step,signoff run signoff/fxd_eco.toml --record -j $(RELEASE_SIGNOFF_CORES))
 
 signoff-fxd_eco-checks: handoff-fxd_eco
-	$(call signoff_step,$(MAKE) --no-print-directory scan-flush FINAL_NETLIST=$(ECO_FINAL_NETLIST))
-	$(call signoff_step,$(MAKE) --no-print-directory reset-x-check FINAL_NETLIST=$(ECO_FINAL_NETLIST))
-	$(call signoff_step,$(MAKE) --no-print-directory netlist-bench-eco)
 	$(call signoff_step,$(MAKE) --no-print-directory eco-count)
 	$(call signoff_step,$(MAKE) --no-print-directory eco-count-selftest)
 
@@ -303,7 +313,7 @@ ci-flow:
 	$(ORFS) -j1 3_3_place_gp
 	$(MAKE) --no-print-directory -j6 --output-sync=target check-placement check-floorplan selftests signoff-early
 
-.PHONY: signoff-steps signoff-eco-synth signoff-fxd signoff-fxd-checks signoff-fxd_eco signoff-fxd_eco-checks signoff-function scan-flush reset-x-check measure netlist-bench netlist-bench-eco netlist-bench-selftest netsim-selftest measure-selftest selftests signoff ci ci-flow
+.PHONY: signoff-steps signoff-netsim signoff-eco-synth signoff-fxd signoff-fxd-checks signoff-fxd_eco signoff-fxd_eco-checks signoff-function scan-flush reset-x-check measure netlist-bench netlist-bench-eco netlist-bench-selftest netsim-selftest measure-selftest selftests signoff ci ci-flow
 
 # Wire RC of the routed database against its sign-off extraction, with the set_layer_rc values that match it
 RC_CORRELATION = openroad -python -exit scripts/rc_correlation
