@@ -296,6 +296,20 @@ signoff-fxd_eco-checks: handoff-fxd_eco
 	$(call signoff_step,$(MAKE) --no-print-directory eco-count)
 	$(call signoff_step,$(MAKE) --no-print-directory eco-count-selftest)
 
+# The release runs of both revisions, after make signoff, each in a folder of its own: the release bars, under which
+# no pending row stands. Each verdict is printed as the command gives it; the target fails unless both pass.
+RELEASE_OUT = build/signoff-release
+
+release:
+	@mkdir -p $(RELEASE_OUT)
+	@status=0; for name in fxd fxd_eco; do \
+		signoff run signoff/$$name.toml --release -j $(RELEASE_SIGNOFF_CORES) --out $(RELEASE_OUT)/$$name \
+			> $(RELEASE_OUT)/$$name.log 2>&1 || status=1; \
+		echo "release $$name: $$(tail -1 $(RELEASE_OUT)/$$name.log)"; \
+	done; exit $$status
+
+.PHONY: release
+
 # The ECO revision's bench (its workload, with the ECO dictionary images) on the ECO revision's final netlist
 netlist-bench-eco: eco-rtl
 	scripts/netlist_bench $(ECO_FINAL_NETLIST) --design design_eco.json --work build/netlist_bench_eco
