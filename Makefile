@@ -198,6 +198,13 @@ scan-flush:
 reset-x-check:
 	scripts/reset_x_check $(FINAL_NETLIST)
 
+# The same on the ECO revision's final netlist, each in a work folder of its own
+scan-flush-eco:
+	scripts/scan_flush $(ECO_FINAL_NETLIST) --work build/netsim/scan_flush_eco
+
+reset-x-check-eco:
+	scripts/reset_x_check $(ECO_FINAL_NETLIST) --work build/netsim/reset_x_check_eco
+
 measure:
 	scripts/measure --csv build/measure/measure.csv --final-odb $(FINAL_RESULTS)/6_final.odb \
 		--spef-slow $(FINAL_RESULTS)/6_final.spef --spef-fast $(FINAL_RESULTS)/6_final.spef
@@ -246,7 +253,7 @@ signoff:
 	@status=0; revision=1; \
 	$(MAKE) --no-print-directory eco-final NUM_CORES=$(RELEASE_CORES) || { echo "eco-final" >> $(SIGNOFF_STATUS)/failed; \
 		revision=0; }; \
-	$(MAKE) --no-print-directory -k -j4 signoff-steps NUM_CORES=$(RELEASE_CORES) SIGNOFF_ECO=$$revision || status=1; \
+	$(MAKE) --no-print-directory -k -j6 signoff-steps NUM_CORES=$(RELEASE_CORES) SIGNOFF_ECO=$$revision || status=1; \
 	if [ -s $(SIGNOFF_STATUS)/failed ]; then sed 's/^/signoff: failed: /' $(SIGNOFF_STATUS)/failed; status=1; fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check or build failed"; else echo "signoff: every check passed"; fi; \
 	exit $$status
@@ -257,32 +264,36 @@ define signoff_step
 	$(1) || echo "$(1)" >> $(SIGNOFF_STATUS)/failed
 endef
 
-# The sign-off steps: the two runs, and the project's checks in three chains beside them. Every gate-level simulation
-# runs in one chain, one after another: each netlist bench's compilation peaks at several GB beside a sign-off run of
-# about 21 GB, and the scan and reset checks of both revisions share their work folders. Without the ECO revision's
-# final database (SIGNOFF_ECO=0, when its build failed) its steps are left out, rather than built again beside the
-# sign-off runs: a second detailed route there does not fit in memory.
+# The sign-off steps: the two runs, and the project's checks in chains beside them: after the base's run, on the ECO
+# revision's database, and the gate-level simulations of each revision's final netlist. The netlist benches compile
+# one at a time (scripts/netlist_bench), since each compilation takes several GB beside a sign-off run of about
+# 21 GB. Without the ECO revision's final database (SIGNOFF_ECO=0, when its build failed) its steps are left out,
+# rather than built again beside the sign-off runs: a second detailed route there does not fit in memory.
 SIGNOFF_ECO = 1
-signoff-steps: signoff-fxd signoff-fxd-checks signoff-netsim $(if $(filter 1,$(SIGNOFF_ECO)),signoff-fxd_eco signoff-fxd_eco-checks)
+signoff-steps: signoff-fxd signoff-fxd-checks signoff-netsim \
+	$(if $(filter 1,$(SIGNOFF_ECO)),signoff-fxd_eco signoff-fxd_eco-checks signoff-netsim-eco)
 
 signoff-fxd: handoff-fxd
 	$(call signoff_step,signoff run signoff/fxd.toml --record -j $(RELEASE_SIGNOFF_CORES))
 
-# After the base's sign-off run, whose workload log measure reads
+# After the base's sign-off run, whose workload log measure reads; then the self-tests of the other checks
 signoff-fxd-checks: signoff-fxd
 	$(call signoff_step,$(MAKE) --no-print-directory rc-correlation)
 	$(call signoff_step,$(MAKE) --no-print-directory measure)
+	$(call signoff_step,$(MAKE) --no-print-directory selftests)
 
-# Gate-level simulations of both final netlists and the self-tests of the checks, which need only the final netlists
+# Gate-level simulations of the base's final netlist, and the netlist bench's self-test on it
 signoff-netsim:
 	$(call signoff_step,$(MAKE) --no-print-directory scan-flush)
 	$(call signoff_step,$(MAKE) --no-print-directory reset-x-check)
-	$(if $(filter 1,$(SIGNOFF_ECO)),$(call signoff_step,$(MAKE) --no-print-directory scan-flush FINAL_NETLIST=$(ECO_FINAL_NETLIST)))
-	$(if $(filter 1,$(SIGNOFF_ECO)),$(call signoff_step,$(MAKE) --no-print-directory reset-x-check FINAL_NETLIST=$(ECO_FINAL_NETLIST)))
 	$(call signoff_step,$(MAKE) --no-print-directory netlist-bench)
-	$(if $(filter 1,$(SIGNOFF_ECO)),$(call signoff_step,$(MAKE) --no-print-directory netlist-bench-eco))
-	$(call signoff_step,$(MAKE) --no-print-directory selftests)
 	$(call signoff_step,$(MAKE) --no-print-directory netlist-bench-selftest)
+
+# Gate-level simulations of the ECO revision's final netlist
+signoff-netsim-eco:
+	$(call signoff_step,$(MAKE) --no-print-directory scan-flush-eco)
+	$(call signoff_step,$(MAKE) --no-print-directory reset-x-check-eco)
+	$(call signoff_step,$(MAKE) --no-print-directory netlist-bench-eco)
 
 # After the base's run, so that the two runs' records are written one after the other
 # The patched RTL's synthesis writes into the ECO revision's flow variant, so it waits for that revision's build
@@ -327,7 +338,7 @@ ci-flow:
 	$(ORFS) -j1 3_3_place_gp
 	$(MAKE) --no-print-directory -j6 --output-sync=target check-placement check-floorplan selftests signoff-early
 
-.PHONY: signoff-steps signoff-netsim signoff-eco-synth signoff-fxd signoff-fxd-checks signoff-fxd_eco signoff-fxd_eco-checks signoff-function scan-flush reset-x-check measure netlist-bench netlist-bench-eco netlist-bench-selftest netsim-selftest measure-selftest selftests signoff ci ci-flow
+.PHONY: signoff-steps signoff-netsim signoff-netsim-eco scan-flush-eco reset-x-check-eco signoff-eco-synth signoff-fxd signoff-fxd-checks signoff-fxd_eco signoff-fxd_eco-checks signoff-function scan-flush reset-x-check measure netlist-bench netlist-bench-eco netlist-bench-selftest netsim-selftest measure-selftest selftests signoff ci ci-flow
 
 # Wire RC of the routed database against its sign-off extraction, with the set_layer_rc values that match it
 RC_CORRELATION = openroad -python -exit scripts/rc_correlation

@@ -94,12 +94,13 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make views-slow`, `make views-fast` | the base design's Liberty timing view of one corner, each in a session of its own; the slow one also writes the LEF abstract and the pin order |
 | `make handoff` | the hand-off views of both revisions, in `build/handoff/fxd/` and `build/handoff/fxd_eco/`, each file named after its revision: GDS, DEF, final netlist, SPEF, the SDC of each mode, LEF abstract, Liberty for each corner, pin order (`fxd.pins.csv`, `fxd_eco.pins.csv`); `make handoff-fxd` and `make handoff-fxd_eco` write one revision's |
 | `make netlist-bench-eco` | the ECO revision's bench (its workload with the ECO dictionary images) on the ECO revision's final netlist |
-| `make signoff` | every stage of both revisions from a clean build to GDS: the base design and its timing ECO at 14 threads (`RELEASE_CORES`; the flow repeats exactly only at a fixed thread count), then the ECO revision on its routed database, also at 14 threads and alone, since detailed routing of every net peaks at about 37.5 GB of the machine's 47; then the hand-off views, the base's whole sign-off run (`--record`, 10 threads, `RELEASE_SIGNOFF_CORES`) and after it the ECO revision's, with the checks beside them; on the base's final netlist `rc-correlation`, `scan-flush`, `reset-x-check`, `measure`, `netlist-bench` and the self-tests, on the ECO revision's `scan-flush`, `reset-x-check`, `netlist-bench-eco`, `eco-count` and its self-test. Every check runs when one before it fails; the target fails if any check or build did and lists the failed ones |
+| `make signoff` | every stage of both revisions from a clean build to GDS: the base design and its timing ECO at 14 threads (`RELEASE_CORES`; the flow repeats exactly only at a fixed thread count), then the ECO revision on its routed database, also at 14 threads and alone, since detailed routing of every net peaks at about 37.5 GB of the machine's 47; then the hand-off views, the base's whole sign-off run (`--record`, 10 threads, `RELEASE_SIGNOFF_CORES`) and after it the ECO revision's, with chains of checks beside them: `rc-correlation`, `measure` and the self-tests after the base's run; `eco-count` and its self-test on the ECO revision; and on each revision's final netlist its gate-level simulations one after another (`scan-flush`, `reset-x-check` and `netlist-bench`, then `netlist-bench-selftest` on the base's; `scan-flush-eco`, `reset-x-check-eco` and `netlist-bench-eco`). The netlist benches compile one at a time, since each compilation takes several GB beside a sign-off run. When the ECO revision's build fails, its steps are left out rather than built again beside the sign-off runs. Every check runs when one before it fails; the target fails if any check or build did and lists the failed ones |
+| `make release` | after `make signoff`, the sign-off command's release runs of both revisions (`signoff run --release`, in `build/signoff-release/`), each verdict printed as the command gives it; fails unless both pass |
 | `make signoff-function` | the sign-off checks that need only the sources (lock, design, bench, coverage, mutants), for the base design and for the ECO revision |
 | `make signoff-early` | the early sign-off of the placed database |
 | `make scan-flush` | shifts a pattern through every scan chain of the final netlist in Icarus (`scripts/scan_flush`) |
 | `make reset-x-check` | a four-state Icarus simulation of the final netlist: no control output is unknown after reset (`scripts/reset_x_check`) |
-| `make netlist-bench` | the bench's workload run on the final netlist in Verilator with the kit's Verilog cell models, standing in for the sign-off command's gate-level runs (`scripts/netlist_bench`; `make netlist-bench-selftest` cuts one flop's input, where it must fail) |
+| `make netlist-bench` | the bench's workload run on the final netlist in Verilator with the kit's Verilog cell models, each flop's output 10 ps behind its clock, beside the sign-off command's own gate-level runs (`scripts/netlist_bench`; `make netlist-bench-selftest` cuts one flop's input, where it must fail) |
 | `make measure` | the targets that the sign-off command does not give: utilization, SLVT share, clock skew and insertion delay at port registers and macros, latency and throughput from the bench, placed instances (`scripts/measure`, `build/measure/measure.csv`) |
 | `make cts-probe PROBE=NAME`, `make clock-arrivals PROBE=NAME` | a side run of the clock-tree stage on the base's placement in the flow variant NAME, with the hooks' switches on the command line (`FXD_GATE_CLONES=0` for the gates left whole, `FXD_GATE_LEAVES`, `FXD_CLOCK_FEEDS`, `FXD_CLOCK_BALANCE`, `FXD_CTS_NO_REPAIR`, `CTS_ARGS`), and the clock arrival under each gate of its database (`scripts/clock_arrivals.tcl`) |
 | `make clock-slew PROBE=NAME [PROBE_ODB=FILE PROBE_SPEF=FILE]` | clock-pin slew at the typical corner against the specification's 60 ps on a probe's or the flow's database, on placement parasitics or a SPEF (`scripts/clock_slew.tcl`), to judge a tree before routing |
