@@ -25,6 +25,7 @@ is the worst hold slack, and area is the standard-cell area with macros.
    r13   2026-12-24  timing ECO, GDS    +26.3 own   0 own       +6.5 own  n/a         0      release build, stopped before sign-off
    r14   2026-12-24  sign-off, both     +26.3       0           +8.0      n/a         0      100,424 cells, 64.68% utilization
    r15   2026-12-25  sign-off PASS      +24.7       0           +7.8      n/a         0      100,431 cells, 64.69% utilization
+   r16   2026-12-25  make signoff       +24.7       0           +7.8      n/a         0      fxd PASS; fxd_eco -19.0, FAIL
    ====  ==========  =================  ==========  ==========  ========  ==========  =====  ===============================
 
 Figures marked ``own`` come from the stage's own timing session after routing, not from a sign-off run: r12's sign-off
@@ -33,3 +34,7 @@ run was stopped with its machine before it ended.
 r14 is the first run since r11 with a whole sign-off run of the base, and the first of the ECO revision since r09
 (SIGNOFF FAIL on both, ``runs/r14-release-signoff.rst``); the ECO revision's own figures there are setup +13.5 ps
 and hold +7.7 ps.
+
+r16 is ``make signoff`` on a new clone at commit 2ab152b, with the base and the timing ECO kept from r13 and r15 by
+content stamp (``runs/r16-clean-clone-signoff.rst``): SIGNOFF PASS for ``fxd``, SIGNOFF FAIL for ``fxd_eco``, whose
+row gives the base's figures in its first columns; the ECO revision's are setup -19.0 ps and hold +6.2 ps.
