@@ -7,28 +7,27 @@ with ten SRAM macros: four dictionary copies, the group descriptors, the message
 
 ![layout](runs/layout.png)
 
-The base design `fxd` is **signed off** by run r15 (`runs/r15-scan-enable-split.rst`): `signoff run
-signoff/fxd.toml --record` on the timing ECO's database built at commit d9b5e1a gave SIGNOFF PASS, every check
-passed or had nothing to judge. Slack passed at every corner in both modes (setup +24.7 ps at SS, hold +7.8 ps at
-FF), electrical passed with no pin over the slew limit, and gatesim, rtl, equiv, power, IR, DRC, LVS, clocks and
-mutants passed. The run was made in a clone outside the workspace, so its lock check found no locked limits to
-compare and was not applicable; the limits applied are the committed copies in `signoff/`. It was not `make signoff`
-from an empty build folder: the base's stages were kept from r13 by content stamp, and the ECO revision was not
-built in it. The ECO revision is not signed off.
+The base design `fxd` is **signed off** by run r16 (`runs/r16-clean-clone-signoff.rst`): `make signoff` on a new
+clone inside the workspace, at commit 2ab152b, gave SIGNOFF PASS for `fxd`, 28 checks passed and the rest had
+nothing to judge. The lock check compared the committed limits with the locked ones and passed; slack passed at
+every corner in both modes (setup +24.7 ps at SS, hold +7.8 ps at FF), electrical passed with no pin over the slew
+limit, and gatesim, rtl, equiv, power, IR, DRC, LVS, clocks and mutants passed. The project's own checks passed on
+its final netlist, the netlist bench among them. The build folder was not empty: the base's stages (built by r13
+from an empty folder) and the timing ECO (built by r15) were kept by content stamp, and only the ECO revision was
+built anew. A `make signoff` from an empty build folder takes about 8.5 hours on this machine and has not been run
+at this commit.
 
-The sign-off runs before it are those of run r14 (`runs/r14-release-signoff.rst`), from `make signoff` on a clean
-clone at commit 3241223, whose base and timing ECO were those that r13 had built from an empty build folder:
+The ECO revision `fxd_eco` is **not signed off**. In r16 it gave SIGNOFF FAIL, 23 checks passed (frozen, equiv,
+rtl, gatesim, crossings, DRC, LVS, routing, power and IR among them), with three misses, each in `signoff/pending`:
 
-- `fxd` in r14: SIGNOFF FAIL, 26 checks passed, electrical failed on 8 pins over the 320 ps slew limit at FF (worst
-  323.7 ps), all loads of one scan enable net of 63 loads over 56 um, whose 2 loads over the repair's 300 ps aim
-  alone the timing ECO had buffered. r15's repair splits every load of such a net behind buffers (commit d9b5e1a).
-- `fxd_eco` (the ECO revision): SIGNOFF FAIL, 24 checks passed (slack +13.5 ps setup, +7.7 ps hold; frozen, equiv,
-  rtl, gatesim, clocks, DRC, LVS and routing among them), and parasitics, power, IR and electrical failed. Its 8
-  new lane flops were named with bare brackets, which extraction's SPEF writes as the reader does not find, so 33
-  nets lost their parasitics and the power run stopped; the ECO script now names them as the flow's registers are
-  named (commit 34e6b4f). Its slew misses are the base's scan enable net at FF, a flop's net that the rule taps
-  at SS (376.6 ps), which the script now buffers from sign-off's extraction of the base (commit 3fb78ca), and one net
-  at 322.0 ps that was at 301.1 ps before the revision's routing of every net. Neither change has been routed yet.
+- setup -19.0 ps at SS on 6 endpoints in lane 2: the rule taps a way-hit net of 33 loads without a buffer, since
+  its slew in the base was under the script's 200 ps, and the added wire cost that path 62 ps;
+- electrical slew, 376.1 ps at SS on 28 pins; of the 30 pins that the ECO's own timing lists, 14 are on the ECO's
+  own gates, which the script neither sizes nor buffers for their routed length;
+- clock-pin slew, 97.1 ps at TT at one new flop, which the script joined to a leaf whose nearest linked sink stands
+  31.8 um away.
+
+Its parasitics, power and IR, which failed in r14 on bare brackets in the lane flops' names, pass.
 
 The timing ECO (`make eco`) repairs slew and capacitance, then setup with a margin of 40 ps and hold, on sign-off's
 own extraction of the routed base, and routes every net again on its guides. r10 had split each clock gate by its
@@ -37,7 +36,7 @@ hold misses. The ECO revision `fxd_eco` (price required only for limit and stop-
 per lane, beside each dictionary, with the way hit entering last (Funen-FXD decoder specification, section ECO
 revision); the ECO script places its cells (9 flops, each on an existing leaf net of the `clk_core` tree and in an
 existing scan chain), moves or resizes no existing cell, and routes every net again. Hand-off views of both
-revisions are built by `make handoff`, and were built in r14.
+revisions are built by `make handoff`, and were built in r16.
 
 RTL freeze is declared: the RTL is frozen from run r05 on. A change to the RTL after freeze needs a reason from a
 report, a review finding or a failing test, and names that reason (Funen-FXD decoder specification, section RTL
@@ -48,31 +47,31 @@ cycles, as the command notes). The core outline is fixed at 242.784 x 151.200 um
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | +24.7 ps (extracted), TT +126.5 ps, FF +172.9 ps; r10 before the timing ECO: -22.2 ps, 16 endpoints | r15 |
-| hold, every mode and corner | slack >= 0 | +7.8 ps at FF, +16.3 ps at TT, +17.5 ps at SS, both modes | r15 |
-| clock slew at registers | <= 60 ps | 31.7 ps at TT, no clock pin over | r15 |
-| electrical slew | <= 320 ps | no pin over at any corner (electrical 13 of 13); r14: 323.7 ps at FF on 8 pins; r10: 441 ps, 153 pins | r15 |
+| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | +24.7 ps (extracted), TT +126.5 ps, FF +172.9 ps; r10 before the timing ECO: -22.2 ps, 16 endpoints | r15, r16 |
+| hold, every mode and corner | slack >= 0 | +7.8 ps at FF, +16.3 ps at TT, +17.5 ps at SS, both modes | r15, r16 |
+| clock slew at registers | <= 60 ps | 31.7 ps at TT, no clock pin over | r15, r16 |
+| electrical slew | <= 320 ps | no pin over at any corner (electrical 13 of 13); r14: 323.7 ps at FF on 8 pins; r10: 441 ps, 153 pins | r15, r16 |
 | port-register skew, clk_core | within 58.8 ps of the mean | 35.9 ps at SS, 19.2 ps at FF (sign-off's port skew check and `make measure` agree) | r14 |
 | ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r14, bench `workload` on the RTL |
 | latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r14, bench `workload` on the RTL |
-| bench on the final netlist | passes | sign-off's gate-level runs pass (24 of 24). `make netlist-bench` **fails**: in r14's `make signoff` it ran past its limit of 1,200 s beside the sign-off runs (limit now 5,400 s); run again alone on the same netlist it ended in 4,089 s with the register port never acknowledging a write (the first, to 0x3088, timed out at cycle 25,591), cause not found | r14 |
-| power on the workload | recorded | 91.92 mW, 57.95 mW of it the macros' Liberty estimate | r15 |
-| static IR drop per rail | <= 3% | 2.87% (20.1 mV) on VDD, 2.18% on VSS | r15 |
+| bench on the final netlist | passes | sign-off's gate-level runs pass (24 of 24), and `make netlist-bench` passes with each flop's output 10 ps behind its clock; at zero delay on r14's final netlist it never had a register write acknowledged | r16 |
+| power on the workload | recorded | 91.92 mW, 57.95 mW of it the macros' Liberty estimate | r15, r16 |
+| static IR drop per rail | <= 3% | 2.87% (20.1 mV) on VDD, 2.18% on VSS | r15, r16 |
 | starting utilization | 53% | 53.33% | r08 |
-| final utilization | recorded | 64.69% | r15 |
+| final utilization | recorded | 64.69% | r15, r16 |
 | outline | about 1.6:1 | core 242.784 x 151.200 um (1.61:1), die 247.104 x 155.520 um | r08 |
 | SLVT share of cells | <= 28% | 7.12% | r14 |
-| placed instances | about 50,000 | 100,431 placed cells with the 10 macros (sign-off's count; 2,082 clock gates) | r15 |
+| placed instances | about 50,000 | 100,431 placed cells with the 10 macros (sign-off's count; 2,082 clock gates) | r15, r16 |
 | signal routing layers | M1 to M7 | M2 to M7; 0 violations after the timing ECO's routing | r14 |
 | DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r14 |
 | coverage | >= 90% of lines and branches | 100% of lines, 100% of branches | r14 |
-| ECO revision: setup at SS | slack >= 0 | +13.5 ps (extracted); r09, with the rule's flags in one pair: -497.1 ps | r14 |
-| ECO revision: hold | slack >= 0 | +7.7 ps | r14 |
-| ECO revision: netlist equal to the patched RTL | proved | equiv and rtl pass (28 of 43,642 compare points rest on random cycles, as the command notes) | r14 |
-| ECO revision: changed cells | <= 200 moved or resized; new flops on leaf nets and chains | 0 moved or resized, 114 added (9 flops, each on an existing leaf net of the tree and in a chain; `make eco-count` passes) | r14 |
-| ECO revision: DRC, LVS, routing | the specification's limits | pass; parasitics, power, IR and electrical fail (see above) | r14 |
+| ECO revision: setup at SS | slack >= 0 | **-19.0 ps** (extracted), 6 endpoints; r14: +13.5 ps; r09, with the rule's flags in one pair: -497.1 ps | r16 |
+| ECO revision: hold | slack >= 0 | +6.2 ps at FF | r16 |
+| ECO revision: netlist equal to the patched RTL | proved | equiv and rtl pass (28 of 43,642 compare points rest on random cycles, as the command notes) | r16 |
+| ECO revision: changed cells | <= 200 moved or resized; new flops on leaf nets and chains | 0 moved or resized, 119 added (9 flops, each on an existing leaf net of the tree and in a chain; 5 tap buffers; `make eco-count` passes) | r16 |
+| ECO revision: DRC, LVS, routing, power, IR | the specification's limits | pass (power 91.98 mW, IR 2.87%); slew **376.1 ps** at SS on 28 pins and clock-pin slew **97.1 ps** at TT on one pin fail (see above) | r16 |
 
-The picture shows the routed design of r14 (the timing ECO's final database), cells coloured by unit (blue ingress and tokenizer, green lanes, red
+The picture shows the routed base design signed off in r16 (the timing ECO's final database, built in r15), cells coloured by unit (blue ingress and tokenizer, green lanes, red
 group engine, orange decision, record builder and egress, purple register port, grey cells that synthesis renamed)
 and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 
@@ -124,17 +123,21 @@ The project needs the machine's tools: `signoff` (the project's sign-off; only i
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
 Verilog. `.ci/run` installs the Debian packages that the checks use.
 
-Open items are in `signoff/pending`, one row each with its figure and cause; `runs/r15-scan-enable-split.rst` gives
-the base's SIGNOFF PASS, `runs/r14-release-signoff.rst` the last whole sign-off of both revisions, `runs/r11-timing-eco.rst`, `runs/r10-gate-split-tree.rst` and
+Open items are in `signoff/pending`, one row each with its figure and cause: the ECO revision's setup, slew and
+clock-pin slew. `runs/r16-clean-clone-signoff.rst` gives the base's SIGNOFF PASS from `make signoff` and the ECO
+revision's misses, `runs/r15-scan-enable-split.rst` the timing ECO that it signed off, `runs/r14-release-signoff.rst`
+the sign-off of both revisions before it, `runs/r11-timing-eco.rst`, `runs/r10-gate-split-tree.rst` and
 `runs/r08-balanced-tree.rst` the ones before, `runs/r09-eco-changed-nets.rst` the first of the ECO revision,
 `runs/r05-first-signoff.rst` the first, and `runs/r06-clock-leaves-rc.rst` and `runs/r07-clock-tree-probes.rst` the
-runs between. No row is listed as the command's fault. Not yet done: the ECO revision with its names and tap buffers, on r15's base, routed and signed off; `make signoff`
-from an empty build folder with its SIGNOFF PASS; the release runs (`--release`) of both
-revisions; the project's netlist bench, which fails on r14's final netlist (the register port never acknowledges in the kit's Verilog cell models at zero delay, where sign-off's gatesim passes; a clock gate's latch racing the flops that it clocks in Verilator is the first suspect, not yet shown), and which has no row in `signoff/pending` because that list takes only the command's own checks; a lock check from the release run, which in r13 and r14 ran in a clone outside the workspace where the
-lock check found no locked limits to compare and was not applicable; the netlist benches within their new limit; the
-flow's own timing view at global route against sign-off (r10's saved global-route database read -162.6 ps in a fresh
-session), the scan flush's capture, and the reset check with each reset alone. A full `make signoff` from an empty
-build folder takes about 7 hours on this machine. Release 1.0's notes are in `doc/release_notes.rst`; the base is signed off by r15, the ECO revision is not.
+runs between. No row is listed as the command's fault. Not yet done: the ECO revision's fixes (tap buffers chosen by
+the tapped paths' slack, its own gates sized and buffered for their routed length, and each new flop's leaf chosen
+by the leaf buffer's reach), each of which costs one more routing of every net; `make signoff` from an empty build
+folder at one commit, which takes about 8.5 hours on this machine (base 3.5 h, timing ECO 2 h, ECO revision 2 h,
+sign-off and checks 1 h); the release run of the ECO revision (`make release`); the flow's own timing view at
+global route against sign-off (r10's saved global-route database read -162.6 ps in a fresh session), the scan
+flush's capture, and the reset check with each reset alone. Release 1.0's notes are in `doc/release_notes.rst`.
+The project's own checks can have rows in `signoff/pending` under a name that is not a configuration's (a row
+keyed `fxd:` must name one of the command's checks); none is needed now.
 
 The mutation check passes (29 of 30 mutants caught over all modules, 18 of 20 in control logic, in a `--only
 bench,mutants` run at this commit). The output gate of the reject queue, stuck open, had survived: it reloads the
