@@ -94,3 +94,11 @@ had a register write acknowledged; with the delay it also passed on r15's final 
 low priority beside routing; 420 messages accepted, 26,991 cycles). On the ECO revision's: ``scan-flush-eco``,
 ``reset-x-check-eco``, ``eco-count`` (0 existing cells moved or resized, 119 added, 9 new flops each on a leaf net
 of the base tree and in a chain) and its self-test passed.
+
+Release run of the base
+=======================
+
+After the sign-off runs, ``signoff run signoff/fxd.toml --release -j 10 --out build/signoff-release/fxd`` on the
+same database gave **SIGNOFF PASS**: 29 checks passed, among them record, which compared the run's 21 figures with
+``runs/signoff.csv`` (``runs/r16-release-excerpt.txt``). The ECO revision's release run was not made: its ordinary
+run fails.
