@@ -93,7 +93,16 @@ and the self-tests passed, and ``netlist-bench`` passed: the workload with each 
 had a register write acknowledged; with the delay it also passed on r15's final netlist in a side run (2,504 s at
 low priority beside routing; 420 messages accepted, 26,991 cycles). On the ECO revision's: ``scan-flush-eco``,
 ``reset-x-check-eco``, ``eco-count`` (0 existing cells moved or resized, 119 added, 9 new flops each on a leaf net
-of the base tree and in a chain) and its self-test passed.
+of the base tree and in a chain) and its self-test passed, and ``netlist-bench-eco`` passed (the ECO revision's
+workload, with its dictionary images, to BENCH PASS).
+
+Not ended: ``netlist-bench-selftest``, the last step of the base's simulation chain, was still running when these
+records were committed, and ``make signoff`` had not printed its overall verdict. Its mutant netlist (the flop
+behind ``rx_ready`` with its data input cut) compiled for about 30 minutes beside the other runs and had run 13 minutes.
+With the flop output delay the simulation ran about 11 cycles a second in the side run beside routing, so a mutant that the bench does not
+stop early runs to the script's limit of 5,400 s, which the self-test counts as the failure that it needs; the
+self-test therefore takes up to about two hours. That is a weakness of the self-test as changed in r16, listed
+here; its verdict on r16 is not known.
 
 Release run of the base
 =======================

@@ -11,8 +11,9 @@ The base design `fxd` is **signed off** by run r16 (`runs/r16-clean-clone-signof
 clone inside the workspace, at commit 2ab152b, gave SIGNOFF PASS for `fxd`, 28 checks passed and the rest had
 nothing to judge. The lock check compared the committed limits with the locked ones and passed; slack passed at
 every corner in both modes (setup +24.7 ps at SS, hold +7.8 ps at FF), electrical passed with no pin over the slew
-limit, and gatesim, rtl, equiv, power, IR, DRC, LVS, clocks and mutants passed. The project's own checks passed on
-its final netlist, the netlist bench among them. The release run that followed (`signoff run signoff/fxd.toml --release`) gave
+limit, and gatesim, rtl, equiv, power, IR, DRC, LVS, clocks and mutants passed. The project's own checks on
+its final netlist passed, the netlist bench among them, except the netlist bench's self-test, which had not ended
+at this landing (`runs/r16-clean-clone-signoff.rst`), so `make signoff` had not yet printed its overall verdict. The release run that followed (`signoff run signoff/fxd.toml --release`) gave
 SIGNOFF PASS too, 29 checks passed, the record check among them (`runs/r16-release-excerpt.txt`). The build folder was not empty: the base's stages (built by r13
 from an empty folder) and the timing ECO (built by r15) were kept by content stamp, and only the ECO revision was
 built anew. A `make signoff` from an empty build folder takes about 8.5 hours on this machine and has not been run
