@@ -210,7 +210,7 @@ measure:
 		--spef-slow $(FINAL_RESULTS)/6_final.spef --spef-fast $(FINAL_RESULTS)/6_final.spef
 
 # The bench's workload run on the final netlist with the kit's Verilog cell models, beside the sign-off command's
-# own gate-level runs with its Liberty models; its self-test cuts one flop's input and must fail
+# own gate-level runs with its Liberty models; its self-test ties the flop behind rx_ready and must fail
 netlist-bench:
 	scripts/netlist_bench $(FINAL_NETLIST)
 
@@ -402,8 +402,9 @@ eco-function: eco eco-rtl
 		FXD_ECO_SPEF_DIR=$(ECO_TAP_SPEF_DIR)
 
 # The ECO revision to its final views: sign-off's extraction of the base's final database (the slack and electrical
-# checks, whose verdict is not judged here), from which the script reads the slew of the nets that it taps
-# (FXD_ECO_SPEF_DIR, eco/price_rule.tcl); the script with routing; then the flow's final report and GDS steps
+# checks, whose verdict is not judged here), from which the script finds the existing nets near the slew limit and
+# times the nets that it taps (FXD_ECO_SPEF_DIR, eco/price_rule.tcl); the script with routing; then the flow's final
+# report and GDS steps
 ECO_ROUTE = 0
 ECO_TAP_SPEF_DIR =
 ECO_SIGNOFF_FINAL = build/signoff-eco-base

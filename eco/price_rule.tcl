@@ -292,8 +292,127 @@ dict for {port nets} $inputs {
   }
 }
 
-# AND together the factors of a way hit that the base spreads over several gate inputs
 set new_insts {}
+# Buffer every tap of the rule on an existing net. On r14 the rule's one load on the QN net of
+# g_lane[0].u_lane.tag_l1[8], an SDFHx1 with a 55 um scan link, took the net's slew from 274.3 ps in sign-off's
+# extraction of the base to 376.6 ps at SS after routing every net again, where the placement estimate had read
+# 226.9 ps; so r16 buffered the taps on nets over 200 ps. On r16 the rule's AND gate of lane 2's way hit then loaded
+# the way-hit net net8360 (33 loads, driven by place8385, 168.8 ps) without a buffer, and routing took the net from
+# 39.5 to 51.4 fF and the path through it from +42.8 ps in the base to -19.0 ps at SS; and the unbuffered taps on the
+# QN nets of g_lane[0] and g_lane[1]'s valid_l1 rose to 350 ps. The placement estimate does not foresee what the
+# rule's wires add to a net, so every net that the rule reads, each factor of a way hit included, gets the rule's own
+# buffer at its driver: the net gains one input beside its driver in place of the rule's loads, and the buffer drives
+# the rule's wires, which the repair below sizes. The reason register's inputs are left as they are: the rule takes
+# over their one load, the register's D pin, so a buffer there would only add its delay to the rule's own path.
+# Each tapped net's slew and setup slack in sign-off's extraction of the base (FXD_ECO_SPEF_DIR, the parasitics
+# folder of a sign-off run on it, at both corners) are printed; without it (make eco-function alone) they are not.
+read_sdc [file rootname $base].sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set taps [dict create]
+set timed [expr {[info exists ::env(FXD_ECO_SPEF_DIR)] && $::env(FXD_ECO_SPEF_DIR) ne ""}]
+if {$timed} {
+  foreach {corner file} {slow SS.spef fast FF.spef} {
+    set spef $::env(FXD_ECO_SPEF_DIR)/$file
+    if {![file exists $spef]} {
+      error "ECO: no sign-off extraction $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+} else {
+  puts "ECO: no sign-off extraction of the base given (FXD_ECO_SPEF_DIR): the taps' slew and slack are not printed"
+}
+# Size up the drivers of existing nets whose slew in the base is near the limit. The ECO routes every net again, and
+# on r16 that took nets that the rule does not touch over the limit of 320 ps at SS: a scan link of
+# u_csr_core.g_displacement[34].entry_value[7] to 353.6 ps, the input of eco_slew_buf20378 to 322.5 ps and _125793_/B
+# to 321.5 ps. Each net with a pin over FXD_ECO_BASE_SLEW (ps, default 270) at either corner of the base's
+# extraction gets its driver sized up to the strongest cell of its kind within 2.5 times its area (flow/eco_procs.tcl),
+# and these cells are legalized with the new ones; they count among the existing cells changed, at most 200.
+set sized_base [dict create]
+if {$timed} {
+  source $::env(FXD_FLOW)/eco_procs.tcl
+  set base_slew [expr {[info exists ::env(FXD_ECO_BASE_SLEW)] ? $::env(FXD_ECO_BASE_SLEW) : 270.0}]
+  set_max_transition $base_slew [current_design]
+  set near_nets [fxd_eco_pin_nets [fxd_eco_slew_pins $::env(REPORTS_DIR)/price_rule_base_slew.rpt]]
+  set unsized 0
+  dict for {name pins} $near_nets {
+    set drivers [get_pins -quiet -of_objects [get_nets [fxd_eco_literal $name]] -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      incr unsized
+      continue
+    }
+    set inst [get_cells -of_objects $drivers]
+    set ref [get_property $inst ref_name]
+    set stronger [fxd_eco_stronger $ref]
+    if {$stronger eq $ref || ![replace_cell $inst $stronger]} {
+      puts "ECO: net $name over $base_slew ps in the base, its driver [get_full_name $inst] ($ref) not sized"
+      incr unsized
+      continue
+    }
+    dict set sized_base [sta::sta_to_db_inst $inst] 1
+    puts "ECO: net $name over $base_slew ps in the base: [get_full_name $inst] $ref to $stronger"
+  }
+  puts "ECO: [dict size $near_nets] existing nets over $base_slew ps in the base, [dict size $sized_base] drivers\
+    sized up, $unsized not"
+}
+
+# The smallest buffer: the repair sizes it for the rule's wires
+set tap_master [$db findMaster BUFx2_ASAP7_75t_R]
+# The buffered copy of each net, so that a net that two inputs read gets one buffer
+set tap_outputs [dict create]
+set tapped 0
+foreach port [lsort [dict keys $inputs]] {
+  if {[string match reason_next* $port]} {
+    continue
+  }
+  set buffered {}
+  foreach net [dict get $inputs $port] {
+    incr tapped
+    if {[dict exists $tap_outputs [$net getName]]} {
+      lappend buffered [dict get $tap_outputs [$net getName]]
+      continue
+    }
+    set timing ""
+    if {$timed} {
+      # The database's names carry the escapes that the timer's patterns want
+      set sta_net [get_nets -quiet [$net getName]]
+      if {[llength $sta_net] != 1} {
+        error "ECO: the timer finds [llength $sta_net] nets named [$net getName]"
+      }
+      set worst 0.0
+      foreach pin [get_pins -of_objects $sta_net] {
+        foreach key {slew_max_rise slew_max_fall} {
+          set worst [expr {max($worst, [get_property $pin $key])}]
+        }
+      }
+      set sta_driver [get_pins -of_objects $sta_net -filter "direction==output"]
+      if {[llength $sta_driver] != 1} {
+        error "ECO: the timer finds [llength $sta_driver] drivers of [$net getName]"
+      }
+      set slack [get_property $sta_driver slack_max]
+      if {![string is double -strict $slack]} {
+        error "ECO: no setup slack at the driver of [$net getName]: '$slack'"
+      }
+      set timing [format ", slew %.1f ps and setup slack %.1f ps in the base" $worst $slack]
+    }
+    set driver [fxd_driver $net]
+    set index [dict size $taps]
+    set buffer [odb::dbInst_create $block $tap_master eco_price_tap_$index]
+    set output [odb::dbNet_create $block eco_price_net_tap_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lappend new_insts $buffer
+    dict set taps $buffer [lrange [[$driver getInst] getLocation] 0 1]
+    dict set tap_outputs [$net getName] $output
+    lappend buffered $output
+    puts "ECO: tap of $port on [$net getName]$timing, behind buffer [$buffer getName] at its driver\
+      [[$driver getInst] getName]"
+  }
+  dict set inputs $port $buffered
+}
+puts "ECO: $tapped taps on [dict size $taps] nets, each net behind one buffer"
+
+# AND together the factors of a way hit that the base spreads over several gate inputs
 set and_masters {2 AND2x2_ASAP7_75t_L 3 AND3x1_ASAP7_75t_L}
 dict for {port nets} $inputs {
   if {[llength $nets] == 1} {
@@ -314,64 +433,6 @@ dict for {port nets} $inputs {
   lappend new_insts $gate
   dict set inputs $port $net
   puts "ECO: way hit $port is the AND of [join [lmap net $nets {$net getName}] { and }]"
-}
-
-# Buffer the taps on nets that are near the slew limit as routed. On r14 the rule's one load on the QN net of
-# g_lane[0].u_lane.tag_l1[8], an SDFHx1 with a 55 um scan link, took the net's slew from 274.3 ps in sign-off's
-# extraction of the base to 376.6 ps at SS after routing every net again, where the placement estimate had read
-# 226.9 ps. The slew of each net that the rule taps is therefore read from sign-off's extraction of the base
-# (FXD_ECO_SPEF_DIR, the parasitics folder of a sign-off run on it), at both corners; a net over FXD_ECO_TAP_SLEW
-# (ps) gives the rule its own buffer, placed at the net's driver, so that the net gains one input beside its driver
-# in place of the rule's loads. The default, 200 ps, leaves the net more than the 102 ps that the tap and routing
-# added on r14. Without FXD_ECO_SPEF_DIR (make eco-function alone) no tap is buffered, and the script says so.
-set taps [dict create]
-if {[info exists ::env(FXD_ECO_SPEF_DIR)] && $::env(FXD_ECO_SPEF_DIR) ne ""} {
-  set tap_limit [expr {[info exists ::env(FXD_ECO_TAP_SLEW)] ? $::env(FXD_ECO_TAP_SLEW) : 200.0}]
-  read_sdc [file rootname $base].sdc
-  set_propagated_clock [all_clocks]
-  foreach {corner file} {slow SS.spef fast FF.spef} {
-    set spef $::env(FXD_ECO_SPEF_DIR)/$file
-    if {![file exists $spef]} {
-      error "ECO: no sign-off extraction $spef"
-    }
-    read_spef -corner $corner $spef
-  }
-  set tap_master [$db findMaster BUFx4f_ASAP7_75t_R]
-  set tap_index 0
-  foreach port [lsort [dict keys $inputs]] {
-    set net [dict get $inputs $port]
-    if {[string match eco_price_* [$net getName]]} {
-      continue
-    }
-    # The database's names carry the escapes that the timer's patterns want
-    set sta_net [get_nets -quiet [$net getName]]
-    if {[llength $sta_net] != 1} {
-      error "ECO: the timer finds [llength $sta_net] nets named [$net getName]"
-    }
-    set worst 0.0
-    foreach pin [get_pins -of_objects $sta_net] {
-      foreach key {slew_max_rise slew_max_fall} {
-        set worst [expr {max($worst, [get_property $pin $key])}]
-      }
-    }
-    if {$worst <= $tap_limit} {
-      continue
-    }
-    set driver [fxd_driver $net]
-    set buffer [odb::dbInst_create $block $tap_master eco_price_tap_$tap_index]
-    set output [odb::dbNet_create $block eco_price_net_tap_$tap_index]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    lappend new_insts $buffer
-    dict set taps $buffer [lrange [[$driver getInst] getLocation] 0 1]
-    dict set inputs $port $output
-    incr tap_index
-    puts [format "ECO: tap of %s on %s, %.1f ps as routed (over %.1f ps), behind buffer %s at its driver %s" $port \
-      [$net getName] $worst $tap_limit [$buffer getName] [[$driver getInst] getName]]
-  }
-  puts "ECO: [dict size $taps] taps buffered of [dict size $inputs] inputs, slew from $::env(FXD_ECO_SPEF_DIR)"
-} else {
-  puts "ECO: no sign-off extraction of the base given (FXD_ECO_SPEF_DIR): no tap is buffered"
 }
 
 # Create the rule's cells; its flops become scan flops under the rule's RTL name in u_decision
@@ -473,37 +534,44 @@ foreach inst $new_insts {
   dict set positions $inst $start
 }
 
-# Move each cell to the mean of its pulls until the places settle
-for {set round 0} {$round < 50} {incr round} {
-  foreach inst $new_insts {
-    set points [expr {[dict exists $fixed_pull $inst] ? [dict get $fixed_pull $inst] : {}}]
-    if {[dict exists $links $inst]} {
-      foreach other [dict get $links $inst] {
-        lappend points [dict get $positions $other]
+# Move each cell to the mean of its pulls until the places settle. The cells in fixed (a cell and its place) keep
+# their places.
+proc fxd_settle {fixed} {
+  dict for {inst location} $fixed {
+    dict set ::positions $inst $location
+  }
+  for {set round 0} {$round < 50} {incr round} {
+    foreach inst $::new_insts {
+      if {[dict exists $fixed $inst]} {
+        continue
       }
+      set points [expr {[dict exists $::fixed_pull $inst] ? [dict get $::fixed_pull $inst] : {}}]
+      if {[dict exists $::links $inst]} {
+        foreach other [dict get $::links $inst] {
+          lappend points [dict get $::positions $other]
+        }
+      }
+      if {![llength $points]} {
+        continue
+      }
+      set x 0
+      set y 0
+      foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+      }
+      dict set ::positions $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
     }
-    if {![llength $points]} {
-      continue
-    }
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
-    }
-    dict set positions $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  }
+  foreach inst $::new_insts {
+    lassign [dict get $::positions $inst] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
   }
 }
 
 # A tap buffer stands at its net's driver, whatever its loads pull
-dict for {inst location} $taps {
-  dict set positions $inst $location
-}
-foreach inst $new_insts {
-  lassign [dict get $positions $inst] x y
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-}
+fxd_settle $taps
 
 # Join the verdict's reset to the nearest net of the core reset tree that has the synchronizer's QN polarity
 set reset_root [fxd_register_qn u_resets.u_core_reset.rst_n]
@@ -597,13 +665,34 @@ proc fxd_chain_position {flop} {
   }
 }
 
-# Join each new flop to the nearest leaf net, and insert it into a chain between two flops of that leaf whose link
-# is direct
+# Join each new flop to the leaf net that it adds the least wire to, and insert it into a chain between two flops of
+# that leaf whose link is direct, the pair nearest to it. On r16 the leaf was chosen by the nearest sink that had
+# such a link, and g_lane[3].limit_l2 joined a leaf whose nearest linked sink was 31.8 um away: its clock pin's slew
+# was 97.1 ps at TT, where the limit is 60 ps. The wire that a flop adds to a leaf is taken as its distance to the
+# nearest pin of the leaf net, its driver or any sink; the scan links may be longer, since they are not clocks.
+set leaf_reach [expr {([info exists ::env(FXD_ECO_LEAF_REACH)] ? $::env(FXD_ECO_LEAF_REACH) : 3.0) * $dbu}]
+set moved_flops [dict create]
 set used {}
 foreach flop $flops {
   lassign [fxd_center $flop] x y
-  set best {}
+  set reaches {}
   foreach leaf $leaves {
+    lassign $leaf net sinks
+    set near [lrange [[fxd_driver $net] getAvgXY] 1 2]
+    set reach [expr {abs([lindex $near 0] - $x) + abs([lindex $near 1] - $y)}]
+    foreach sink $sinks {
+      lassign [fxd_center $sink] sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $reach} {
+        set reach $distance
+        set near [list $sink_x $sink_y]
+      }
+    }
+    lappend reaches [list $reach $leaf $near]
+  }
+  set best {}
+  foreach entry [lsort -real -index 0 $reaches] {
+    lassign $entry reach leaf near
     lassign $leaf net sinks
     foreach sink $sinks {
       if {$sink in $flops} {
@@ -623,7 +712,12 @@ foreach flop $flops {
       if {$best eq {} || $distance < $best_distance} {
         set best [list $net $previous $sink $link]
         set best_distance $distance
+        set best_reach $reach
+        set best_near $near
       }
+    }
+    if {$best ne {}} {
+      break
     }
   }
   if {$best eq {}} {
@@ -637,13 +731,81 @@ foreach flop $flops {
   set scan_input [$next findITerm SI]
   $scan_input disconnect
   $scan_input connect [fxd_pin_net $flop QN]
-  puts [format "ECO: %s on leaf %s, in its chain between %s and %s (%.1f um away)" [$flop getName] \
-    [$leaf getName] [$previous getName] [$next getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "ECO: %s on leaf %s, %.1f um from its nearest pin, in its chain between %s and %s (%.1f um away)" \
+    [$flop getName] [$leaf getName] [expr {$best_reach / double($dbu)}] [$previous getName] [$next getName] \
+    [expr {$best_distance / double($dbu)}]]
+  if {$best_reach > $leaf_reach} {
+    dict set moved_flops $flop $best_near
+  }
+}
+# A flop further than FXD_ECO_LEAF_REACH (um, default 3) from its leaf moves to the leaf's nearest pin, and the rule's
+# other cells settle again around it: its data wires grow instead of the clock's, and the repair below buffers them.
+# On r16's placement every new flop but the verdict's stood 15 to 32 um from the nearest pin of any leaf of the
+# ungated tree.
+if {[dict size $moved_flops]} {
+  fxd_settle [dict merge $taps $moved_flops]
+  puts "ECO: [dict size $moved_flops] flops moved to their leaf, the rule's other cells settled again"
 }
 foreach flop $flops {
   lassign [fxd_chain_position $flop] chain position
   puts "ECO: [$flop getName] at position $position of the chain from $chain"
 }
+
+# Size and buffer the rule's own nets for their placed length. On r16 the rule's gates stood as synthesis had mapped
+# them for a netlist without wires, and 14 of the 30 pins over the slew limit that the ECO revision's timing listed
+# at SS were on the rule's own nets (eco_price_139/B at 376.1 ps), which run from the four dictionaries' pin edges
+# to the required-tag checker. repair_design reads them on placement estimates with the fitted wire RC, at a slew
+# limit of FXD_ECO_NET_SLEW (ps, default 220, under the specification's 320 ps by more than the 150 ps that routing
+# added to the r14 tap over its placement estimate) and a wire length of at most FXD_ECO_NET_LENGTH (um, default 80).
+# Every existing net is marked dont_touch for the repair, so that it buffers only the rule's nets and sizes only
+# drivers of them, which are the rule's own cells; the count of changed existing cells below checks that.
+source $::env(FXD_FLOW)/wire_rc.tcl
+estimate_parasitics -placement
+set net_slew [expr {[info exists ::env(FXD_ECO_NET_SLEW)] ? $::env(FXD_ECO_NET_SLEW) : 220.0}]
+set net_length [expr {[info exists ::env(FXD_ECO_NET_LENGTH)] ? $::env(FXD_ECO_NET_LENGTH) : 80.0}]
+set held {}
+set rule_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[dict exists $pins_before [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  } else {
+    incr rule_nets
+  }
+}
+set masters_before [dict create]
+foreach inst $new_insts {
+  dict set masters_before $inst [[$inst getMaster] getName]
+}
+set_max_transition $net_slew [current_design]
+repair_design -max_wire_length $net_length -verbose
+foreach net $held {
+  $net setDoNotTouch 0
+}
+set resized 0
+foreach inst $new_insts {
+  if {[[$inst getMaster] getName] ne [dict get $masters_before $inst]} {
+    incr resized
+  }
+}
+# The cells that the repair added get the rule's prefix, and their nets too
+set repair_index 0
+foreach inst [$block getInsts] {
+  if {![dict exists $insts_before [$inst getName]] && $inst ni $new_insts} {
+    set net [fxd_pin_net $inst Y]
+    $inst rename eco_price_repair_$repair_index
+    $net rename eco_price_net_repair_$repair_index
+    lappend new_insts $inst
+    dict set positions $inst [lrange [$inst getLocation] 0 1]
+    incr repair_index
+  }
+}
+global_connect
+puts "ECO: the rule's $rule_nets nets repaired at $net_slew ps and $net_length um: $resized of its cells sized,\
+  $repair_index buffers added"
 
 # Check that every pin of the new cells is connected
 foreach inst $new_insts {
@@ -657,7 +819,7 @@ foreach inst $new_insts {
 # Legalize with every existing cell locked
 set locked {}
 foreach inst [$block getInsts] {
-  if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $new_insts && ![dict exists $sized_base $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
