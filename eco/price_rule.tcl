@@ -327,11 +327,14 @@ if {$timed} {
 # u_csr_core.g_displacement[34].entry_value[7] to 353.6 ps, the input of eco_slew_buf20378 to 322.5 ps and _125793_/B
 # to 321.5 ps. Each net with a pin over FXD_ECO_BASE_SLEW (ps, default 270) at either corner of the base's
 # extraction gets its driver sized up to the strongest cell of its kind within 2.5 times its area (flow/eco_procs.tcl),
-# and these cells are legalized with the new ones; they count among the existing cells changed, at most 200.
+# unless the driver's worst hold slack is under FXD_ECO_BASE_HOLD (ps, default 30; the base's worst is +7.8 ps at FF
+# in r16), since the ECO repairs no hold. These cells are legalized with the new ones, and count among the existing
+# cells changed, at most 200.
 set sized_base [dict create]
 if {$timed} {
   source $::env(FXD_FLOW)/eco_procs.tcl
   set base_slew [expr {[info exists ::env(FXD_ECO_BASE_SLEW)] ? $::env(FXD_ECO_BASE_SLEW) : 270.0}]
+  set base_hold [expr {[info exists ::env(FXD_ECO_BASE_HOLD)] ? $::env(FXD_ECO_BASE_HOLD) : 30.0}]
   set_max_transition $base_slew [current_design]
   set near_nets [fxd_eco_pin_nets [fxd_eco_slew_pins $::env(REPORTS_DIR)/price_rule_base_slew.rpt]]
   set unsized 0
@@ -343,6 +346,14 @@ if {$timed} {
     }
     set inst [get_cells -of_objects $drivers]
     set ref [get_property $inst ref_name]
+    # A stronger driver is faster: a net on a path with little hold slack keeps its driver
+    set hold [get_property $drivers slack_min]
+    if {![string is double -strict $hold] || $hold < $base_hold} {
+      puts "ECO: net $name over $base_slew ps in the base, its driver [get_full_name $inst] ($ref) not sized:\
+        hold slack $hold ps"
+      incr unsized
+      continue
+    }
     set stronger [fxd_eco_stronger $ref]
     if {$stronger eq $ref || ![replace_cell $inst $stronger]} {
       puts "ECO: net $name over $base_slew ps in the base, its driver [get_full_name $inst] ($ref) not sized"
