@@ -408,6 +408,10 @@ eco-function: eco eco-rtl
 ECO_ROUTE = 0
 ECO_TAP_SPEF_DIR =
 ECO_SIGNOFF_FINAL = build/signoff-eco-base
+# The router keeps every other net's wire and routes the changed nets (flow/eco_route.py --keep-wires). Routing every
+# net again, as r16 and r17 did, gives the base's nets wires that its sign-off never timed. Every net is routed
+# again only if violations remain.
+ECO_KEEP_MODE = --keep-wires --end-iter 64
 
 # It is kept while the base's final stage, the ECO's scripts and the RTL are unchanged in content.
 eco-final: eco
@@ -420,7 +424,7 @@ eco-final-build:
 	test -s $(ECO_SIGNOFF_FINAL)/parasitics/SS.spef && test -s $(ECO_SIGNOFF_FINAL)/parasitics/FF.spef
 	$(MAKE) --no-print-directory eco-function ECO_ROUTE=1 ECO_TAP_SPEF_DIR=$(CURDIR)/$(ECO_SIGNOFF_FINAL)/parasitics
 	$(call eco_route,$(ECO_FUNCTION_VARIANT),$(ECO_FUNCTION_RESULTS),price_rule_groute.odb,price_rule.sdc,price_rule.rpt,\
-		$(ECO_ROUTE_MODE),)
+		$(ECO_KEEP_MODE),$(ECO_ROUTE_MODE))
 	python3 scripts/flow_stamp eco-save --eco fxd_eco --base $(FINAL_RESULTS) --results $(ECO_FUNCTION_RESULTS)
 
 # The patched RTL synthesized as the flow does, which the ECO's sign-off compares the ECO netlist with
@@ -439,7 +443,7 @@ eco-count-selftest:
 	@mkdir -p build/eco
 	@if ! $(ECO_COUNT) --selftest > build/eco/eco_count_selftest.log 2>&1; then \
 		cat build/eco/eco_count_selftest.log; echo "eco_count passed a defect"; exit 1; fi
-	@grep "FAIL existing cells changed: 201 moved" build/eco/eco_count_selftest.log
+	@grep "FAIL existing cells changed: .*, at most 200" build/eco/eco_count_selftest.log
 	@grep "FAIL clock of .*eco_count_selftest_clock" build/eco/eco_count_selftest.log
 	@echo "eco_count failed on both defects, as it must"
 

@@ -322,51 +322,6 @@ if {$timed} {
 } else {
   puts "ECO: no sign-off extraction of the base given (FXD_ECO_SPEF_DIR): the taps' slew and slack are not printed"
 }
-# Size up the drivers of existing nets whose slew in the base is near the limit. The ECO routes every net again, and
-# on r16 that took nets that the rule does not touch over the limit of 320 ps at SS: a scan link of
-# u_csr_core.g_displacement[34].entry_value[7] to 353.6 ps, the input of eco_slew_buf20378 to 322.5 ps and _125793_/B
-# to 321.5 ps. Each net with a pin over FXD_ECO_BASE_SLEW (ps, default 270) at either corner of the base's
-# extraction gets its driver sized up to the strongest cell of its kind within 2.5 times its area (flow/eco_procs.tcl),
-# unless the driver's worst hold slack is under FXD_ECO_BASE_HOLD (ps, default 30; the base's worst is +7.8 ps at FF
-# in r16), since the ECO repairs no hold. These cells are legalized with the new ones, and count among the existing
-# cells changed, at most 200.
-set sized_base [dict create]
-if {$timed} {
-  source $::env(FXD_FLOW)/eco_procs.tcl
-  set base_slew [expr {[info exists ::env(FXD_ECO_BASE_SLEW)] ? $::env(FXD_ECO_BASE_SLEW) : 270.0}]
-  set base_hold [expr {[info exists ::env(FXD_ECO_BASE_HOLD)] ? $::env(FXD_ECO_BASE_HOLD) : 30.0}]
-  set_max_transition $base_slew [current_design]
-  set near_nets [fxd_eco_pin_nets [fxd_eco_slew_pins $::env(REPORTS_DIR)/price_rule_base_slew.rpt]]
-  set unsized 0
-  dict for {name pins} $near_nets {
-    set drivers [get_pins -quiet -of_objects [get_nets [fxd_eco_literal $name]] -filter "direction==output"]
-    if {[llength $drivers] != 1} {
-      incr unsized
-      continue
-    }
-    set inst [get_cells -of_objects $drivers]
-    set ref [get_property $inst ref_name]
-    # A stronger driver is faster: a net on a path with little hold slack keeps its driver
-    set hold [get_property $drivers slack_min]
-    if {![string is double -strict $hold] || $hold < $base_hold} {
-      puts "ECO: net $name over $base_slew ps in the base, its driver [get_full_name $inst] ($ref) not sized:\
-        hold slack $hold ps"
-      incr unsized
-      continue
-    }
-    set stronger [fxd_eco_stronger $ref]
-    if {$stronger eq $ref || ![replace_cell $inst $stronger]} {
-      puts "ECO: net $name over $base_slew ps in the base, its driver [get_full_name $inst] ($ref) not sized"
-      incr unsized
-      continue
-    }
-    dict set sized_base [sta::sta_to_db_inst $inst] 1
-    puts "ECO: net $name over $base_slew ps in the base: [get_full_name $inst] $ref to $stronger"
-  }
-  puts "ECO: [dict size $near_nets] existing nets over $base_slew ps in the base, [dict size $sized_base] drivers\
-    sized up, $unsized not"
-}
-
 # The smallest buffer: the repair sizes it for the rule's wires
 set tap_master [$db findMaster BUFx2_ASAP7_75t_R]
 # The buffered copy of each net, so that a net that two inputs read gets one buffer
@@ -818,6 +773,57 @@ global_connect
 puts "ECO: the rule's $rule_nets nets repaired at $net_slew ps and $net_length um: $resized of its cells sized,\
   $repair_index buffers added"
 
+# Size up the rule's cells on its own paths that are short of FXD_ECO_SETUP_MARGIN (ps, default 80) on the placement
+# estimate. On r17 the path from lane 2's dictionary through its way hit, the tap buffer and four of the rule's gates
+# to g_lane[2].priced_l2 read +68.7 ps here and -88.0 ps at SS as routed: the gates kept the drive strengths that
+# synthesis gave them for a netlist without wires, and the flop had moved 23.6 um to its clock leaf. Only the rule's
+# own cells are sized, each to the strongest of its kind within 2.5 times its area (flow/eco_procs.tcl).
+source $::env(FXD_FLOW)/eco_procs.tcl
+set setup_margin [expr {[info exists ::env(FXD_ECO_SETUP_MARGIN)] ? $::env(FXD_ECO_SETUP_MARGIN) : 80.0}]
+set rule_names [dict create]
+foreach inst $new_insts {
+  dict set rule_names [$inst getName] 1
+}
+set endpoints {}
+foreach flop [concat $flops $reason_flops] {
+  lappend endpoints [get_pins -of_objects [get_cells [$flop getName]] -filter "lib_pin_name==D"]
+}
+set sized 0
+for {set round 1} {$round <= 3} {incr round} {
+  set changed_round 0
+  foreach path_end [find_timing_paths -to $endpoints -path_delay max -group_path_count [llength $endpoints] \
+                      -endpoint_path_count 1] {
+    set slack [get_property $path_end slack]
+    if {$slack >= $setup_margin} {
+      continue
+    }
+    foreach point [get_property $path_end points] {
+      set inst [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$inst eq "" || ![dict exists $rule_names [get_full_name $inst]]} {
+        continue
+      }
+      set ref [get_property $inst ref_name]
+      set stronger [fxd_eco_stronger $ref]
+      if {$stronger ne $ref && [replace_cell $inst $stronger]} {
+        incr changed_round
+      }
+    }
+  }
+  incr sized $changed_round
+  set worst [sta::worst_slack -max]
+  puts [format "ECO: timing round %d: %d of the rule's cells sized up, worst setup %.1f ps on placement estimates" \
+    $round $changed_round $worst]
+  if {$changed_round == 0} {
+    break
+  }
+}
+foreach path_end [find_timing_paths -to $endpoints -path_delay max -group_path_count [llength $endpoints] \
+                    -endpoint_path_count 1] {
+  puts [format "ECO: %s at %.1f ps on placement estimates" [get_full_name [get_property $path_end endpoint]] \
+    [get_property $path_end slack]]
+}
+puts "ECO: $sized of the rule's cells sized up on its paths short of $setup_margin ps"
+
 # Check that every pin of the new cells is connected
 foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
@@ -830,7 +836,7 @@ foreach inst $new_insts {
 # Legalize with every existing cell locked
 set locked {}
 foreach inst [$block getInsts] {
-  if {$inst ni $new_insts && ![dict exists $sized_base $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -876,7 +882,6 @@ foreach net [$block getNets] {
   }
 }
 # The nets of the cells beside the new ones, which may have lost a pin's access point (flow/eco_procs.tcl)
-source $::env(FXD_FLOW)/eco_procs.tcl
 set rerouted [dict create]
 foreach net $reroute {
   dict set rerouted [$net getName] 1

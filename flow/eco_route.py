@@ -146,6 +146,9 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--reroute-all", action="store_true",
                         help="hold no net: strip every signal wire and route all nets again on their guides")
+    parser.add_argument("--keep-wires", action="store_true",
+                        help="hold no net as special wires: the router takes every wire as its initial routing, "
+                             "routes the nets without one and rips up kept wires only near violations")
     args = parser.parse_args()
 
     tech = Tech()
@@ -158,10 +161,13 @@ def main():
     held = {}
     shapes = 0
     to_route = []
+    kept = {}
     for net in block.getNets():
         if net.isSpecial():
             continue
-        if net.getWire() is not None and args.reroute_all:
+        if net.getWire() is not None and args.keep_wires:
+            kept[net.getName()] = net.getWire().getLength()
+        elif net.getWire() is not None and args.reroute_all:
             if not net.getGuides():
                 raise RuntimeError(f"net {net.getName()} has a wire but no guides")
             odb.dbWire_destroy(net.getWire())
@@ -174,7 +180,8 @@ def main():
             shapes += count
         elif net.getGuides():
             to_route.append(net.getName())
-    summary = [f"{len(held)} routed nets held as {shapes} fixed shapes, {len(to_route)} nets to route"]
+    summary = [f"{len(held)} routed nets held as {shapes} fixed shapes, {len(kept)} wires kept as initial routing, "
+               f"{len(to_route)} nets to route"]
     log(f"{summary[0]} ({time.time() - started:.0f} s)")
     if not to_route:
         raise RuntimeError("no net to route")
@@ -211,6 +218,13 @@ def main():
         design.evalTclString("repair_antennas")
         violations = run_router(design, block, route, "after antenna repair")
         antenna_rounds += 1
+
+    # Kept wires that the router changed, by their length
+    changed = sorted(name for name, length in kept.items()
+                     if block.findNet(name).getWire() is None or block.findNet(name).getWire().getLength() != length)
+    if args.keep_wires:
+        summary.append(f"{len(changed)} of {len(kept)} kept wires changed by the router: {' '.join(changed[:20])}")
+        log(summary[-1])
 
     # Attach the held wires again
     for net, wire, guides in held.values():
