@@ -402,9 +402,8 @@ eco-function: eco eco-rtl
 		FXD_ECO_SPEF_DIR=$(ECO_TAP_SPEF_DIR)
 
 # The ECO revision to its final views: sign-off's extraction of the base's final database (the slack and electrical
-# checks, whose verdict is not judged here), from which the script finds the existing nets near the slew limit and
-# times the nets that it taps (FXD_ECO_SPEF_DIR, eco/price_rule.tcl); the script with routing; then the flow's final
-# report and GDS steps
+# checks, whose verdict is not judged here), in which the script times the nets that it taps (FXD_ECO_SPEF_DIR,
+# eco/price_rule.tcl); the script with routing; then the flow's final report and GDS steps
 ECO_ROUTE = 0
 ECO_TAP_SPEF_DIR =
 ECO_SIGNOFF_FINAL = build/signoff-eco-base

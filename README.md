@@ -86,7 +86,7 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make final` | every stage to the final database and GDS; a stage whose inputs are unchanged in content is kept (`scripts/flow_stamp`) |
 | `make eco` | the timing ECO on the routed database, written to the flow variant `eco`, whose database is the base design's final one. It first runs the sign-off command's slack and electrical checks on the base's database (`signoff run signoff/fxd.toml -D stage=base --only slack,electrical --out build/signoff-base`) for sign-off's own extraction of the slow and fast corners, whose verdict it does not judge; then, on those parasitics (`flow/eco.tcl`), slew and capacitance repair aimed at 300 ps (`ECO_SLEW_TARGET`) against the specification's 320 ps, the loads still over given a buffer for each group of at most 12 that lie together, then setup with a margin of 40 ps (`ECO_SETUP_MARGIN`) and hold; detailed routing of every net again on its guides (`flow/eco_route.py`); fillers and the fill-stage database (`flow/eco_finish.tcl`); then the flow's final report and GDS steps. Kept while the base and its scripts, constraints and sign-off configuration are unchanged in content. `ECO_ROUTE_MODE="--rounds 3 --end-iter 10"` routes the changed nets alone with every other wire held, which converged neither on r08's timing ECO nor on r10's functional ECO (`runs/r11-timing-eco.rst`) |
 | `make eco-rtl` | the ECO revision's RTL: a copy of `rtl/` with `eco/rtl.patch` applied, in `build/eco/rtl` |
-| `make eco-function`, `make eco-final` | the functional ECO (`eco/price_rule.tcl`) on the base's final database (the timing ECO's), in the flow variant `fxd_eco`: placed only, or routed and taken to the final views, every net routed again as in the timing ECO. `make eco-final` first runs the sign-off command's slack and electrical checks on the base's final database (`--out build/signoff-eco-base`, verdict not judged) for its extraction. From it the script sizes up the drivers of existing nets over 270 ps at either corner (`FXD_ECO_BASE_SLEW`), since every net is routed again, and prints the slew and setup slack of each net that the rule taps. Every tap goes behind a buffer of its own at the net's driver; a new flop further than 3 um from its leaf of the clock tree (`FXD_ECO_LEAF_REACH`) moves to the leaf; and `repair_design` sizes and buffers the rule's own nets at 220 ps and 80 um (`FXD_ECO_NET_SLEW`, `FXD_ECO_NET_LENGTH`) with every existing net held. `make eco-function` alone sizes no existing driver and says so |
+| `make eco-function`, `make eco-final` | the functional ECO (`eco/price_rule.tcl`) on the base's final database (the timing ECO's), in the flow variant `fxd_eco`: placed only, or routed and taken to the final views. `make eco-final` first runs the sign-off command's slack and electrical checks on the base's final database (`--out build/signoff-eco-base`, verdict not judged) for its extraction, from which the script prints the slew and setup slack of each net that the rule taps. Every tap goes behind a buffer of its own at the net's driver, a new flop further than 3 um from its leaf of the clock tree (`FXD_ECO_LEAF_REACH`) moves to the leaf, `repair_design` sizes and buffers the rule's own nets at 220 ps and 80 um (`FXD_ECO_NET_SLEW`, `FXD_ECO_NET_LENGTH`) with every existing net held, and the rule's cells on its paths short of 80 ps (`FXD_ECO_SETUP_MARGIN`) are sized up. The detailed route keeps every other net's wire (`flow/eco_route.py --keep-wires`) and routes every net again only if violations remain |
 | `make eco-synth` | the ECO revision's RTL synthesized as the flow does, for the equivalence proof of the ECO netlist |
 | `make eco-count` | what the functional ECO changed against the base database (`scripts/eco_count`; `make eco-count-selftest` must fail on two defects) |
 | `make eco-timing` | setup at SS of the ECO revision's placed database before its detailed routing, on placement parasitics, worst of the design and through the price rule's 9 flops and 105 gates (`scripts/eco_timing.tcl`): a probe that the ECO script, which repairs no timing, does not make itself |
