@@ -12,6 +12,8 @@
 #   [--end-iter N] [--rounds N] [--antenna-iter N]
 
 import argparse
+import re
+import subprocess
 import sys
 import time
 
@@ -146,6 +148,8 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--reroute-all", action="store_true",
                         help="hold no net: strip every signal wire and route all nets again on their guides")
+    parser.add_argument("--release", action="append", default=[], help="a kept net to route again")
+    parser.add_argument("--attempt", type=int, default=1)
     parser.add_argument("--keep-wires", action="store_true",
                         help="hold no net as special wires: the router takes every wire as its initial routing, "
                              "routes the nets without one and rips up kept wires only near violations")
@@ -180,6 +184,20 @@ def main():
             shapes += count
         elif net.getGuides():
             to_route.append(net.getName())
+    # A kept wire on a pin that the router's pin access gives no access point stops the router (r18: DRT-1231 on the
+    # scan enable pin of u_csr_core.g_displacement[30].entry_value[4], 36 um from any new cell, in the first pass,
+    # though pin_access alone finds one). Such nets, named by an earlier attempt, are routed again instead.
+    released = []
+    for name in args.release:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None or not net.getGuides():
+            raise RuntimeError(f"net {name} to release has no wire or no guides")
+        odb.dbWire_destroy(net.getWire())
+        del kept[name]
+        released.append(name)
+        to_route.append(name)
+    if released:
+        log(f"attempt {args.attempt}: {len(released)} kept nets routed again: {' '.join(released[:20])}")
     summary = [f"{len(held)} routed nets held as {shapes} fixed shapes, {len(kept)} wires kept as initial routing, "
                f"{len(to_route)} nets to route"]
     log(f"{summary[0]} ({time.time() - started:.0f} s)")
@@ -192,7 +210,26 @@ def main():
     violations = None
     rounds = 0
     for rounds in range(1, args.rounds + 1):
-        violations = run_router(design, block, route, f"round {rounds}")
+        if args.keep_wires:
+            design.evalTclString("utl::teeStringBegin")
+        try:
+            violations = run_router(design, block, route, f"round {rounds}")
+        except RuntimeError:
+            if not args.keep_wires:
+                raise
+            pins = re.findall(r"DRT-1231\] Pin (\S+) does not have access point",
+                              design.evalTclString("utl::teeStringEnd"))
+            nets = sorted({block.findITerm(pin).getNet().getName() for pin in pins} - set(args.release))
+            if not nets or args.attempt >= 4:
+                raise
+            # The router's state is not used again: a new session routes with these nets released
+            log(f"attempt {args.attempt}: pins without an access point on kept nets: {' '.join(pins)}; "
+                f"routing again with {' '.join(nets)} released")
+            retry = [arg for arg in sys.argv if not arg.startswith("--attempt")]
+            retry += [f"--attempt={args.attempt + 1}"] + [f"--release={name}" for name in nets]
+            sys.exit(subprocess.call(["openroad", "-python", "-exit"] + retry))
+        if args.keep_wires:
+            design.evalTclString("utl::teeStringEnd")
         log(f"round {rounds}: {violations} violations")
         if violations == 0:
             break
