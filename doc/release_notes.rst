@@ -24,6 +24,12 @@ both kept by content stamp; the ECO revision was built anew. Its ordinary sign-o
   clocks (clock-pin slew 97.1 ps at TT) fail, and parasitics, power and IR failed only on pending rows of r14 that
   nothing failed under any more, since removed.
 
+The ECO revision was rebuilt twice after r16. Run r18 (``runs/r18-eco-keep-wires.rst``), built by hand with the
+commands of ``make eco-final`` on the same base, with the detailed route keeping the base's wires, and signed off by
+hand, gave SIGNOFF FAIL for ``fxd_eco`` with 26 checks passed: setup -69.6 ps at SS on one endpoint stays open, and
+electrical and clocks failed only on the pending rows of r16's slew and clock-pin slew misses, which now pass and
+whose rows are removed.
+
 ``signoff run --release`` (signoff 1.6d), which applies the release bars and lets no open item stand, gave
 **SIGNOFF PASS** for ``fxd`` on r16's database (29 checks passed; the record check compared the run's figures with
 ``runs/signoff.csv`` and passed). It was not run on ``fxd_eco``, whose ordinary run fails.
@@ -37,9 +43,10 @@ port-register skew within its limit), electrical, layout (drc, lvs, routing, gri
 (91.92 mW on the workload) and IR drop (2.87%), and the lock. The project's own checks on its final netlist pass:
 scan flush, reset X check, measure, the RC correlation, the self-tests, and the workload on the final netlist in the
 kit's Verilog cell models (``make netlist-bench``), with each flop's output 10 ps behind its clock. The netlist
-bench's own self-test had not ended when these notes were written (see the run record).
+bench's own self-test had not ended in r16; with its copy's rx_ready tied at 1 and the run stopped at the first
+failure, it passed on the same final netlist in 23 minutes, run by hand.
 
-For ``fxd_eco`` (run r16) frozen (the base's macros, clock tree, ports, pin order and outline kept), equiv, rtl,
+For ``fxd_eco`` (run r16; see r18 above for the latest) frozen (the base's macros, clock tree, ports, pin order and outline kept), equiv, rtl,
 gatesim, crossings, DRC, LVS, routing, power (91.98 mW) and IR drop (2.87%) pass, and hold (+6.2 ps at FF). Its own
 checks pass: scan flush, reset X check and the ECO's change count (119 cells added, 0 moved or resized, 9 flops on
 leaf nets of the tree and in chains), and its netlist bench, the ECO revision's workload on its final netlist in the
@@ -53,12 +60,9 @@ What stays open
    ===========================  ====================================  ====================================================
    item                         best figure                           cause
    ===========================  ====================================  ====================================================
-   setup at SS, ``fxd_eco``     +13.5 ps in r14; -19.0 ps in r16      a way-hit net of 33 loads tapped without a buffer,
-                                                                      since the script buffers taps by slew alone
-   slew, ``fxd_eco``            376.1 ps at SS on 28 pins (r16)       the ECO's own gates neither sized nor buffered for
-                                                                      their routed length; tapped QN nets; scan links
-   clock-pin slew, ``fxd_eco``  passes in r14; 97.1 ps at TT (r16)    a new flop joined to a leaf whose nearest linked
-                                                                      sink stands 31.8 um away
+   setup at SS, ``fxd_eco``     +13.5 ps in r14; -69.6 ps in r18      the rule's path to ``g_lane[2].priced_l2``: its
+                                                                      cells sized on placement estimates, which read the
+                                                                      path 195 ps too well
    release run, ``fxd_eco``     not run                               its ordinary run fails
    ===========================  ====================================  ====================================================
 

@@ -26,6 +26,8 @@ is the worst hold slack, and area is the standard-cell area with macros.
    r14   2026-12-24  sign-off, both     +26.3       0           +8.0      n/a         0      100,424 cells, 64.68% utilization
    r15   2026-12-25  sign-off PASS      +24.7       0           +7.8      n/a         0      100,431 cells, 64.69% utilization
    r16   2026-12-25  make signoff       +24.7       0           +7.8      n/a         0      fxd PASS; fxd_eco -19.0, FAIL
+   r17   2026-12-25  ECO rebuilt        -88.0 own   n/a         -12.3 own n/a         0      fxd_eco, 296 added, 75 resized
+   r18   2026-12-25  ECO, wires kept    -69.6       -0.07       +7.6      n/a         0      fxd_eco FAIL, 26 passed
    ====  ==========  =================  ==========  ==========  ========  ==========  =====  ===============================
 
 Figures marked ``own`` come from the stage's own timing session after routing, not from a sign-off run: r12's sign-off
@@ -38,3 +40,7 @@ and hold +7.7 ps.
 r16 is ``make signoff`` on a new clone at commit 2ab152b, with the base and the timing ECO kept from r13 and r15 by
 content stamp (``runs/r16-clean-clone-signoff.rst``): SIGNOFF PASS for ``fxd``, SIGNOFF FAIL for ``fxd_eco``, whose
 row gives the base's figures in its first columns; the ECO revision's are setup -19.0 ps and hold +6.2 ps.
+
+r17 and r18 rebuilt only the ECO revision on r16's base, and their rows give the ECO revision's own figures. r17
+routed every net again and was stopped before sign-off (``runs/r17-eco-rebuild.rst``); r18 kept the base's wires
+in the detailed route (``runs/r18-eco-keep-wires.rst``).

@@ -13,23 +13,22 @@ nothing to judge. The lock check compared the committed limits with the locked o
 every corner in both modes (setup +24.7 ps at SS, hold +7.8 ps at FF), electrical passed with no pin over the slew
 limit, and gatesim, rtl, equiv, power, IR, DRC, LVS, clocks and mutants passed. The project's own checks on
 its final netlist passed, the netlist bench among them, except the netlist bench's self-test, which had not ended
-at this landing (`runs/r16-clean-clone-signoff.rst`), so `make signoff` had not yet printed its overall verdict. The release run that followed (`signoff run signoff/fxd.toml --release`) gave
+when r16's session did (`runs/r16-clean-clone-signoff.rst`), so that `make signoff` printed no overall verdict. Its
+copy now ties rx_ready at 1 and stops at the first BENCH FAIL, and on the same final netlist the self-test passed in
+23 minutes, nearly all of it compilation (run by hand, not inside a `make signoff`). The release run that followed (`signoff run signoff/fxd.toml --release`) gave
 SIGNOFF PASS too, 29 checks passed, the record check among them (`runs/r16-release-excerpt.txt`). The build folder was not empty: the base's stages (built by r13
 from an empty folder) and the timing ECO (built by r15) were kept by content stamp, and only the ECO revision was
 built anew. A `make signoff` from an empty build folder takes about 8.5 hours on this machine and has not been run
 at this commit.
 
-The ECO revision `fxd_eco` is **not signed off**. In r16 it gave SIGNOFF FAIL, 23 checks passed (frozen, equiv,
-rtl, gatesim, crossings, DRC, LVS, routing, power and IR among them), with three misses, each in `signoff/pending`:
-
-- setup -19.0 ps at SS on 6 endpoints in lane 2: the rule taps a way-hit net of 33 loads without a buffer, since
-  its slew in the base was under the script's 200 ps, and the added wire cost that path 62 ps;
-- electrical slew, 376.1 ps at SS on 28 pins; of the 30 pins that the ECO's own timing lists, 14 are on the ECO's
-  own gates, which the script neither sizes nor buffers for their routed length;
-- clock-pin slew, 97.1 ps at TT at one new flop, which the script joined to a leaf whose nearest linked sink stands
-  31.8 um away.
-
-Its parasitics, power and IR, which failed in r14 on bare brackets in the lane flops' names, pass.
+The ECO revision `fxd_eco` is **not signed off**. Its latest sign-off, of run r18 (`runs/r18-eco-keep-wires.rst`),
+gave SIGNOFF FAIL with 26 checks passed: frozen, equiv, rtl, gatesim, crossings, DRC, LVS, routing, power, IR and
+mutants passed, hold passed at +7.6 ps, and no pin was over the slew limit and no clock pin over 60 ps at TT. Setup
+missed by 69.6 ps at SS on one endpoint, the rule's own path from lane 2's dictionary to `g_lane[2].priced_l2`, and
+stays open in `signoff/pending`. Electrical and clocks failed only on the pending rows of r16's misses, which nothing
+failed under any more and which are now removed. r18 was built by hand on r16's base with the commands of
+`make eco-final`, and signed off by hand, not from a `make signoff`. Its detailed route kept every other net's wire
+and took 43 minutes, where routing every net again had taken 1 hour 46 minutes.
 
 The timing ECO (`make eco`) repairs slew and capacitance, then setup with a margin of 40 ps and hold, on sign-off's
 own extraction of the routed base, and routes every net again on its guides. r10 had split each clock gate by its
@@ -67,11 +66,11 @@ cycles, as the command notes). The core outline is fixed at 242.784 x 151.200 um
 | signal routing layers | M1 to M7 | M2 to M7; 0 violations after the timing ECO's routing | r14 |
 | DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r14 |
 | coverage | >= 90% of lines and branches | 100% of lines, 100% of branches | r14 |
-| ECO revision: setup at SS | slack >= 0 | **-19.0 ps** (extracted), 6 endpoints; r14: +13.5 ps; r09, with the rule's flags in one pair: -497.1 ps | r16 |
-| ECO revision: hold | slack >= 0 | +6.2 ps at FF | r16 |
-| ECO revision: netlist equal to the patched RTL | proved | equiv and rtl pass (28 of 43,642 compare points rest on random cycles, as the command notes) | r16 |
-| ECO revision: changed cells | <= 200 moved or resized; new flops on leaf nets and chains | 0 moved or resized, 119 added (9 flops, each on an existing leaf net of the tree and in a chain; 5 tap buffers; `make eco-count` passes) | r16 |
-| ECO revision: DRC, LVS, routing, power, IR | the specification's limits | pass (power 91.98 mW, IR 2.87%); slew **376.1 ps** at SS on 28 pins and clock-pin slew **97.1 ps** at TT on one pin fail (see above) | r16 |
+| ECO revision: setup at SS | slack >= 0 | **-69.6 ps** (extracted), 1 endpoint (`g_lane[2].priced_l2`), every other endpoint met (next worst +20.1 ps); r16: -19.0 ps on 6; r14: +13.5 ps | r18 |
+| ECO revision: hold | slack >= 0 | +7.6 ps | r18 |
+| ECO revision: netlist equal to the patched RTL | proved | equiv and rtl pass | r16, r18 |
+| ECO revision: changed cells | <= 200 moved or resized; new flops on leaf nets and chains | 0 moved or resized, 296 added (9 flops, each moved to an existing leaf net of the tree and in a chain; 178 tap buffers); 999 nets routed, 99,522 wires kept | r18 |
+| ECO revision: DRC, LVS, routing, power, IR, slew | the specification's limits | pass (power 91.99 mW); no pin over the slew limit, no clock pin over 60 ps at TT; r16: 376.1 ps and 97.1 ps | r18 |
 
 The picture shows the routed base design signed off in r16 (the timing ECO's final database, built in r15), cells coloured by unit (blue ingress and tokenizer, green lanes, red
 group engine, orange decision, record builder and egress, purple register port, grey cells that synthesis renamed)
@@ -125,19 +124,21 @@ The project needs the machine's tools: `signoff` (the project's sign-off; only i
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
 Verilog. `.ci/run` installs the Debian packages that the checks use.
 
-Open items are in `signoff/pending`, one row each with its figure and cause: the ECO revision's setup, slew and
-clock-pin slew. `runs/r16-clean-clone-signoff.rst` gives the base's SIGNOFF PASS from `make signoff` and the ECO
-revision's misses, `runs/r15-scan-enable-split.rst` the timing ECO that it signed off, `runs/r14-release-signoff.rst`
+Open items are in `signoff/pending`, one row each with its figure and cause: the ECO revision's setup.
+`runs/r18-eco-keep-wires.rst` gives the ECO revision's latest sign-off and the route that keeps the base's wires,
+`runs/r17-eco-rebuild.rst` the attempt before it, `runs/r16-clean-clone-signoff.rst` the base's SIGNOFF PASS from
+`make signoff`, `runs/r15-scan-enable-split.rst` the timing ECO that it signed off, `runs/r14-release-signoff.rst`
 the sign-off of both revisions before it, `runs/r11-timing-eco.rst`, `runs/r10-gate-split-tree.rst` and
 `runs/r08-balanced-tree.rst` the ones before, `runs/r09-eco-changed-nets.rst` the first of the ECO revision,
 `runs/r05-first-signoff.rst` the first, and `runs/r06-clock-leaves-rc.rst` and `runs/r07-clock-tree-probes.rst` the
-runs between. No row is listed as the command's fault. Not yet done: the ECO revision's fixes (tap buffers chosen by
-the tapped paths' slack, its own gates sized and buffered for their routed length, and each new flop's leaf chosen
-by the leaf buffer's reach), each of which costs one more routing of every net; `make signoff` from an empty build
-folder at one commit, which takes about 8.5 hours on this machine (base 3.5 h, timing ECO 2 h, ECO revision 2 h,
-sign-off and checks 1 h); the release run of the ECO revision (`make release`); the flow's own timing view at
-global route against sign-off (r10's saved global-route database read -162.6 ps in a fresh session), the scan
-flush's capture, and the reset check with each reset alone. Release 1.0's notes are in `doc/release_notes.rst`.
+runs between. No row is listed as the command's fault. Not yet done: sizing the rule's cells on a timer that reads
+sign-off's extraction for the base's nets (the sizing on placement estimates read the failing path at +125.2 ps);
+`make signoff` from an empty build folder at one commit, which takes about 8.5 hours on this machine with the
+timing ECO routing every net (base 3.5 h, timing ECO 2 h, ECO revision 1.2 h now, sign-off and checks 1 h), and
+whose first run since `flow/eco_route.py` changed will build the timing ECO again, since that file is one of its
+inputs; the release run of the ECO revision (`make release`); the flow's own timing view at global route against
+sign-off (r10's saved global-route database read -162.6 ps in a fresh session), the scan flush's capture, and the
+reset check with each reset alone. Release 1.0's notes are in `doc/release_notes.rst`.
 The project's own checks can have rows in `signoff/pending` under a name that is not a configuration's (a row
 keyed `fxd:` must name one of the command's checks); none is needed now.
 
