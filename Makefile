@@ -72,19 +72,23 @@ eco-build:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		FXD_ECO_FROM=$(FLOW_RESULTS) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) FXD_ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 		ECO_SLEW_TARGET=$(ECO_SLEW_TARGET)
-	$(call eco_route,$(ECO_VARIANT),$(ECO_RESULTS),6_0_eco_groute.odb,6_0_eco.sdc,eco.rpt,$(ECO_ROUTE_MODE),)
+	$(call eco_route,$(ECO_VARIANT),$(ECO_RESULTS),6_0_eco_groute.odb,6_0_eco.sdc,eco.rpt,$(ECO_KEEP_MODE),\
+		$(ECO_ROUTE_MODE))
 	python3 scripts/flow_stamp eco-save --base $(FLOW_RESULTS) --results $(ECO_RESULTS)
 
 # Detailed routing of an ECO (flow/eco_route.py), then fillers, the fill-stage database and the flow's final report
-# and GDS steps. With every other net's wire held, the timing ECO of r08 stalled at 142 violations between its
-# changed nets and the held wires, and released held nets could not be routed on their stored guides
-# (runs/r09-eco-changed-nets.rst), so the stage strips every signal wire and routes all nets again on their
-# guides. The held mode (ECO_HELD_MODE) fared no better on r10's functional ECO: its 543 changed nets stood at 10
-# violations from the eighth pass, and the seven held nets that those named were rejected on their stored guides
-# (DRT-0218; runs/r11-timing-eco.rst), so the functional ECO routes all nets again too.
+# and GDS steps. With every other net's wire held as fixed shapes, the timing ECO of r08 stalled at 142 violations
+# between its changed nets and the held wires, and released held nets could not be routed on their stored guides
+# (runs/r09-eco-changed-nets.rst); the held mode (ECO_HELD_MODE) fared no better on r10's functional ECO (10
+# violations from the eighth pass, DRT-0218; runs/r11-timing-eco.rst). Both ECOs therefore route only their changed
+# nets with every other net's wire kept as the router's initial routing (ECO_KEEP_MODE), which the router may rip up
+# only near a violation: r18 routed the functional ECO so to 0 violations in 2,605 s, with 151 of 99,522 kept wires
+# changed (runs/r18-eco-keep-wires.rst). Stripping every signal wire and routing all nets again on their guides
+# (ECO_ROUTE_MODE, 6,276 s on r16) is the fallback if violations remain.
 # $(call eco_route,VARIANT,RESULTS,GLOBALLY ROUTED DATABASE,SDC,REPORT,MODE,FALLBACK MODE OR EMPTY)
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/fxd
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/fxd
+ECO_KEEP_MODE = --keep-wires --end-iter 64
 ECO_ROUTE_MODE = --reroute-all --end-iter 64
 ECO_HELD_MODE = --rounds 3 --end-iter 10
 ECO_ROUTER = openroad -python -exit flow/eco_route.py --threads $(NUM_CORES) --antenna-iter 5
@@ -407,10 +411,8 @@ eco-function: eco eco-rtl
 ECO_ROUTE = 0
 ECO_TAP_SPEF_DIR =
 ECO_SIGNOFF_FINAL = build/signoff-eco-base
-# The router keeps every other net's wire and routes the changed nets (flow/eco_route.py --keep-wires). Routing every
-# net again, as r16 and r17 did, gives the base's nets wires that its sign-off never timed. Every net is routed
-# again only if violations remain.
-ECO_KEEP_MODE = --keep-wires --end-iter 64
+# The router keeps every other net's wire and routes the changed nets (ECO_KEEP_MODE). Routing every net again, as
+# r16 and r17 did, gives the base's nets wires that its sign-off never timed.
 
 # It is kept while the base's final stage, the ECO's scripts and the RTL are unchanged in content.
 eco-final: eco
