@@ -518,5 +518,8 @@ writes it, since it is rejected as ``SHORT`` whatever it holds.
 The flags are kept per lane, eight flops in place of two, for timing. The way hit comes from the tag compare at the
 dictionary output about 985 ps into the 1,176 ps cycle at the slow corner. With one pair of flags beside the checker,
 the hits of four lanes up to 130 um apart had to be merged through the rule's gates in the same cycle, and that path
-missed setup by 497 ps (run r09). With a pair beside each lane, the hit passes two gates to its lane's flags, and the
-merge of the lanes moves to the verdict's path, which starts at the flags' registers.
+missed setup by 497 ps (run r09). With a pair beside each lane, the merge of the lanes moves to the verdict's path,
+which starts at the flags' registers. Each flag's next value is its held value or a way that hits and whose early
+terms mark it, and that is one gate of its own (module ``fxd_price_flag``), which the rule's synthesis maps apart from
+the rest: the mapper knows no arrival times, and mapped flat it put lane 2's way hit at the first of four gates, which
+missed setup by 69.6 ps (run r18). The hit now passes only the flag's own gate.

@@ -143,8 +143,22 @@ diff -ruN a/rtl/fxd_pkg.sv b/rtl/fxd_pkg.sv
 diff -ruN a/rtl/fxd_price_rule.sv b/rtl/fxd_price_rule.sv
 --- a/rtl/fxd_price_rule.sv
 +++ b/rtl/fxd_price_rule.sv
-@@ -0,0 +1,74 @@
+@@ -0,0 +1,105 @@
 +// Price rule of limit orders
++
++// One flag of a lane: its next value is its held value, or a way that hits and whose early terms mark it. The way
++// hit comes late in the cycle, so it is kept to the flag's last gate: the price rule's synthesis maps this module
++// on its own, since the mapper knows no arrival times and would otherwise put the way hit first.
++module fxd_price_flag (
++  input  logic       held,
++  input  logic [1:0] way_hit,
++  input  logic [1:0] way_marked,
++  output logic       next
++);
++
++  assign next = held || |(way_hit & way_marked);
++
++endmodule
 +
 +module fxd_price_rule
 +  import fxd_pkg::*;
@@ -172,31 +186,48 @@ diff -ruN a/rtl/fxd_price_rule.sv b/rtl/fxd_price_rule.sv
 +  assign restart = ctl_l1.valid && ctl_l1.first;
 +
 +  // Each lane decodes the marked top-level fields at its dictionary output and keeps its own share of the
-+  // message's flags beside it. The way hit comes late in the cycle, so it enters last: a way is marked when it
-+  // hits, its spare bit is set and its own entry is top-level, and the ways hit one at a time.
++  // message's flags beside it. A way is marked when its spare bit is set and its own entry is top-level, and a
++  // field counts when a marked way hits; the ways hit one at a time. The way hit comes late in the cycle, so it
++  // enters last, in each flag's own gate (fxd_price_flag).
 +  for (genvar k = 0; k < LANES; k++) begin : g_lane
 +    lane_lookup_t lookup;
-+    logic [1:0]   way_marked;
++    logic [1:0]   way_top;
 +    logic         order_type;
 +    logic         limit_value;
-+    logic         lane_limit;
-+    logic         lane_priced;
++    logic [1:0]   way_limit;
++    logic [1:0]   way_priced;
++    logic         limit_next;
++    logic         priced_next;
 +    logic         limit_l2;
 +    logic         priced_l2;
 +
 +    assign lookup = lookup_l2[k];
 +    for (genvar w = 0; w < 2; w++) begin : g_way
-+      assign way_marked[w] = lookup.way_hit[w] && lookup.way_spare[w] && lookup.way_group[w] == 6'd0;
++      assign way_top[w] = lookup.way_spare[w] && lookup.way_group[w] == 6'd0;
 +    end
 +    assign order_type = lookup.tag == TAG_ORD_TYPE;
 +    assign limit_value = lookup.length_one
 +                      && (lookup.first_byte == ORD_TYPE_LIMIT || lookup.first_byte == ORD_TYPE_STOP_LIMIT);
-+    assign lane_limit = lookup.valid && order_type && limit_value && |way_marked;
-+    assign lane_priced = lookup.valid && !order_type && |way_marked;
++    assign way_limit = {2{lookup.valid && order_type && limit_value}} & way_top;
++    assign way_priced = {2{lookup.valid && !order_type}} & way_top;
++
++    fxd_price_flag u_limit (
++      .held       (limit_l2 && !restart),
++      .way_hit    (lookup.way_hit),
++      .way_marked (way_limit),
++      .next       (limit_next)
++    );
++
++    fxd_price_flag u_priced (
++      .held       (priced_l2 && !restart),
++      .way_hit    (lookup.way_hit),
++      .way_marked (way_priced),
++      .next       (priced_next)
++    );
 +
 +    always_ff @(posedge clk) begin
-+      limit_l2 <= (limit_l2 && !restart) || lane_limit;
-+      priced_l2 <= (priced_l2 && !restart) || lane_priced;
++      limit_l2 <= limit_next;
++      priced_l2 <= priced_next;
 +    end
 +
 +    assign limit_lanes[k] = limit_l2;
