@@ -311,7 +311,8 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set taps [dict create]
 set timed [expr {[info exists ::env(FXD_ECO_SPEF_DIR)] && $::env(FXD_ECO_SPEF_DIR) ne ""}]
-if {$timed} {
+# Sign-off's extraction of the base at both corners, for the nets that it names
+proc fxd_read_signoff_spef {} {
   foreach {corner file} {slow SS.spef fast FF.spef} {
     set spef $::env(FXD_ECO_SPEF_DIR)/$file
     if {![file exists $spef]} {
@@ -319,6 +320,9 @@ if {$timed} {
     }
     read_spef -corner $corner $spef
   }
+}
+if {$timed} {
+  fxd_read_signoff_spef
 } else {
   puts "ECO: no sign-off extraction of the base given (FXD_ECO_SPEF_DIR): the taps' slew and slack are not printed"
 }
@@ -773,12 +777,21 @@ global_connect
 puts "ECO: the rule's $rule_nets nets repaired at $net_slew ps and $net_length um: $resized of its cells sized,\
   $repair_index buffers added"
 
-# Size up the rule's cells on its own paths that are short of FXD_ECO_SETUP_MARGIN (ps, default 80) on the placement
-# estimate. On r17 the path from lane 2's dictionary through its way hit, the tap buffer and four of the rule's gates
-# to g_lane[2].priced_l2 read +68.7 ps here and -88.0 ps at SS as routed: the gates kept the drive strengths that
-# synthesis gave them for a netlist without wires, and the flop had moved 23.6 um to its clock leaf. Only the rule's
-# own cells are sized, each to the strongest of its kind within 2.5 times its area (flow/eco_procs.tcl).
+# Size up the rule's cells on its own paths that are short of FXD_ECO_SETUP_MARGIN (ps, default 80). On r17 the path
+# from lane 2's dictionary through its way hit, the tap buffer and four of the rule's gates to g_lane[2].priced_l2 read
+# +68.7 ps on placement estimates and -88.0 ps at SS as routed: the gates kept the drive strengths that synthesis gave
+# them for a netlist without wires, the flop had moved 23.6 um to its clock leaf, and the estimates read the base's part
+# of the path (the dictionary's read data to the way hit) 80 ps faster than sign-off's extraction, and the clock to the
+# dictionary 134 ps earlier and to the flop 128 ps earlier. With sign-off's extraction given, the base's nets are timed
+# on it again here, and only the rule's own nets, which it does not name, keep their placement estimates: on r16's base
+# that read the same path at +130.1 ps where the estimates alone read +218.1 ps. Only the rule's own cells are sized,
+# each to the strongest of its kind within 2.5 times its area (flow/eco_procs.tcl).
 source $::env(FXD_FLOW)/eco_procs.tcl
+if {$timed} {
+  fxd_read_signoff_spef
+  puts "ECO: the base's nets timed on sign-off's extraction, the rule's own nets on placement estimates"
+}
+set parasitics [expr {$timed ? "sign-off's extraction and placement estimates" : "placement estimates"}]
 set setup_margin [expr {[info exists ::env(FXD_ECO_SETUP_MARGIN)] ? $::env(FXD_ECO_SETUP_MARGIN) : 80.0}]
 set rule_names [dict create]
 foreach inst $new_insts {
@@ -811,16 +824,16 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   incr sized $changed_round
   set worst [sta::worst_slack -max]
-  puts [format "ECO: timing round %d: %d of the rule's cells sized up, worst setup %.1f ps on placement estimates" \
-    $round $changed_round $worst]
+  puts [format "ECO: timing round %d: %d of the rule's cells sized up, worst setup %.1f ps on %s" \
+    $round $changed_round $worst $parasitics]
   if {$changed_round == 0} {
     break
   }
 }
 foreach path_end [find_timing_paths -to $endpoints -path_delay max -group_path_count [llength $endpoints] \
                     -endpoint_path_count 1] {
-  puts [format "ECO: %s at %.1f ps on placement estimates" [get_full_name [get_property $path_end endpoint]] \
-    [get_property $path_end slack]]
+  puts [format "ECO: %s at %.1f ps on %s" [get_full_name [get_property $path_end endpoint]] \
+    [get_property $path_end slack] $parasitics]
 }
 puts "ECO: $sized of the rule's cells sized up on its paths short of $setup_margin ps"
 
