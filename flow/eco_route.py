@@ -12,8 +12,9 @@
 #   [--end-iter N] [--rounds N] [--antenna-iter N]
 
 import argparse
+import os
 import re
-import subprocess
+import shutil
 import sys
 import time
 
@@ -222,12 +223,20 @@ def main():
             nets = sorted({block.findITerm(pin).getNet().getName() for pin in pins} - set(args.release))
             if not nets or args.attempt >= 4:
                 raise
-            # The router's state is not used again: a new session routes with these nets released
+            # The router's state is not used again: a new session routes with these nets released. It takes this
+            # process's place, since beside it (a child process, which this session waited for with its own
+            # design and router in memory) the new session was killed for memory in pass 0 of the timing ECO
+            # of r19.
             log(f"attempt {args.attempt}: pins without an access point on kept nets: {' '.join(pins)}; "
                 f"routing again with {' '.join(nets)} released")
             retry = [arg for arg in sys.argv if not arg.startswith("--attempt")]
             retry += [f"--attempt={args.attempt + 1}"] + [f"--release={name}" for name in nets]
-            sys.exit(subprocess.call(["openroad", "-python", "-exit"] + retry))
+            sys.stdout.flush()
+            sys.stderr.flush()
+            openroad = shutil.which("openroad")
+            if openroad is None:
+                raise RuntimeError("openroad is not on PATH for the next attempt")
+            os.execv(openroad, ["openroad", "-python", "-exit"] + retry)
         if args.keep_wires:
             design.evalTclString("utl::teeStringEnd")
         log(f"round {rounds}: {violations} violations")
