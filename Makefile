@@ -332,8 +332,13 @@ netlist-bench-eco: eco-rtl
 # The test command: function sign-off beside the flow through global placement, then the early sign-off
 ci:
 	@echo "ci: function sign-off and flow through global placement, side by side"
-	$(MAKE) --no-print-directory -j2 --output-sync=target signoff-function ci-flow
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-function ci-flow
 	@echo "ci: all checks passed"
+
+# The function sign-off at a lower priority, since the flow's global placement is CI's longest step: 18.5 minutes
+# alone in r12 and 31 beside a function sign-off whose mutants took every core
+ci-function:
+	nice -n 15 $(MAKE) --no-print-directory signoff-function
 
 # The checks of the placed database side by side: alone, the placement checks took 77 s, the self-tests 135 s and
 # the early sign-off 87 s one after another (r12)
@@ -342,7 +347,7 @@ ci-flow:
 	$(ORFS) -j1 3_3_place_gp
 	$(MAKE) --no-print-directory -j6 --output-sync=target check-placement check-floorplan selftests signoff-early
 
-.PHONY: signoff-steps signoff-netsim signoff-netsim-eco scan-flush-eco reset-x-check-eco signoff-eco-synth signoff-fxd signoff-fxd-checks signoff-fxd_eco signoff-fxd_eco-checks signoff-function scan-flush reset-x-check measure netlist-bench netlist-bench-eco netlist-bench-selftest netsim-selftest measure-selftest selftests signoff ci ci-flow
+.PHONY: signoff-steps signoff-netsim signoff-netsim-eco scan-flush-eco reset-x-check-eco signoff-eco-synth signoff-fxd signoff-fxd-checks signoff-fxd_eco signoff-fxd_eco-checks signoff-function scan-flush reset-x-check measure netlist-bench netlist-bench-eco netlist-bench-selftest netsim-selftest measure-selftest selftests signoff ci ci-flow ci-function
 
 # Wire RC of the routed database against its sign-off extraction, with the set_layer_rc values that match it
 RC_CORRELATION = openroad -python -exit scripts/rc_correlation
