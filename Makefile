@@ -76,8 +76,9 @@ eco-build:
 		$(ECO_ROUTE_MODE))
 	python3 scripts/flow_stamp eco-save --base $(FLOW_RESULTS) --results $(ECO_RESULTS)
 
-# Detailed routing of an ECO (flow/eco_route.py), then fillers, the fill-stage database and the flow's final report
-# and GDS steps. With every other net's wire held as fixed shapes, the timing ECO of r08 stalled at 142 violations
+# Detailed routing of an ECO (flow/eco_route.py), then fillers and the fill-stage database (flow/eco_finish.tcl), the
+# SLVT flavour for each driver of a net that the routed wires take over the slew aim (flow/eco_swap.tcl), and the
+# flow's final report and GDS steps. With every other net's wire held as fixed shapes, the timing ECO of r08 stalled at 142 violations
 # between its changed nets and the held wires, and released held nets could not be routed on their stored guides
 # (runs/r09-eco-changed-nets.rst); the held mode (ECO_HELD_MODE) fared no better on r10's functional ECO (10
 # violations from the eighth pass, DRT-0218; runs/r11-timing-eco.rst). Both ECOs therefore route only their changed
@@ -105,6 +106,9 @@ define eco_route
 	grep "^ECO route" $(ECO_LOGS)/$(1)/6_0_eco_route.log
 	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish \
 		FXD_ECO_ROUTED=$(2)/6_0_eco_route.odb FXD_ECO_SDC=$(2)/$(4) FXD_ECO_REPORT=$(ECO_REPORTS)/$(1)/$(5)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=6_0_eco_swap \
+		FXD_ECO_SDC=$(2)/$(4) FXD_ECO_REPORT=$(ECO_REPORTS)/$(1)/$(5)
+	grep "^ECO threshold swaps\|^ECO after .* threshold swaps" $(ECO_REPORTS)/$(1)/$(5)
 	$(ORFS) FLOW_VARIANT=$(1) do-6_report do-gds
 endef
 

@@ -38,4 +38,18 @@ fxd_eco_extract $out/eco_final.spef
 set report [open $::env(FXD_ECO_REPORT) a]
 puts $report [fxd_eco_slack "routed"]
 puts $report [fxd_eco_drv "routed"]
+
+# The drivers of nets over FXD_ECO_FINAL_SLEW (ps, default 300, under the specification's 320 by about what sign-off's
+# extraction has read above this one), which flow/eco_swap.tcl swaps to their SLVT flavour on the database written
+# above, in a session of its own
+set aim [expr {[info exists ::env(FXD_ECO_FINAL_SLEW)] ? $::env(FXD_ECO_FINAL_SLEW) : 300.0}]
+lassign [fxd_eco_vt_swaps $::env(REPORTS_DIR)/eco_final_slew.rpt $aim] swaps left
+set stream [open $out/eco_vt_swaps.txt w]
+dict for {name master} $swaps {
+  puts $stream [list $name $master]
+}
+close $stream
+set line "ECO threshold swaps: [dict size $swaps] drivers of nets over $aim ps to swap to SLVT  ([join [dict keys $swaps] {, }]); [llength $left] such nets left ([join $left {, }])"
+puts $line
+puts $report $line
 close $report

@@ -295,3 +295,34 @@ proc fxd_eco_driver_faults {block} {
   }
   return $faults
 }
+
+# The drivers of the nets that have a pin over the slew aim (ps) on the routed database, each with the SLVT flavour
+# of its own cell, whose footprint and pins are the same, so that its wires stay as they are routed. On r19's timing
+# ECO one OAI22x1_ASAP7_75t_R drove the 18.3 fF wire to a buffer that the electrical repair had put at its loads,
+# 30 um away, and routing with the other wires kept took that buffer's input to 323.1 ps at SS in sign-off's
+# extraction, where the limit is 320. Sequential cells, whose clock-to-output and hold would change, drivers of
+# clock nets, cells already SLVT and nets without one driver are not swapped, and are returned apart. The timer's
+# slew limit is set to the aim. Returns {swaps left}, with swaps a dict of database instance name to master name.
+proc fxd_eco_vt_swaps {file aim} {
+  set_max_transition $aim [current_design]
+  set swaps [dict create]
+  set left {}
+  dict for {net_name names} [fxd_eco_pin_nets [fxd_eco_slew_pins $file]] {
+    set net [[ord::get_db_block] findNet $net_name]
+    set drivers [get_pins -quiet -of_objects [get_nets [fxd_eco_literal $net_name]] -filter "direction==output"]
+    if {$net eq "NULL" || [llength $drivers] != 1} {
+      lappend left "$net_name (not one driver)"
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+    set ref [[$inst getMaster] getName]
+    if {[$net getSigType] eq "CLOCK" || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $ref]
+        || ![regexp {^(.+_ASAP7_75t_)(R|L)$} $ref - stem]
+        || [[ord::get_db] findMaster ${stem}SL] eq "NULL"} {
+      lappend left "[$inst getName] ($ref on $net_name)"
+      continue
+    }
+    dict set swaps [$inst getName] ${stem}SL
+  }
+  return [list $swaps $left]
+}
