@@ -1,5 +1,6 @@
-# An ECO's last step on the routed database: fillers back, supplies joined, the fill-stage database written for the
-# flow's final report and GDS steps, then the slack on parasitics extracted from the new wires
+# An ECO's last step on the routed database but one: fillers back, supplies joined, the fill-stage database written for
+# the flow's final report and GDS steps, then the slack and slew on parasitics extracted from the new wires, and the
+# drivers of nets over the slew aim, which flow/eco_swap.tcl swaps
 #
 # FXD_ECO_ROUTED: the database that flow/eco_route.py wrote; FXD_ECO_SDC: the constraints to write beside it;
 # FXD_ECO_REPORT: the ECO's report, to which the slack is appended
@@ -11,13 +12,7 @@ source $::env(FXD_FLOW)/eco_procs.tcl
 
 set out $::env(RESULTS_DIR)
 read_db $::env(FXD_ECO_ROUTED)
-read_sdc $::env(FXD_ECO_SDC)
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FXD_FLOW)/layer_rc.tcl
-set_propagated_clock [all_clocks]
+fxd_eco_constraints $::env(FXD_ECO_SDC)
 
 if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
@@ -39,9 +34,9 @@ set report [open $::env(FXD_ECO_REPORT) a]
 puts $report [fxd_eco_slack "routed"]
 puts $report [fxd_eco_drv "routed"]
 
-# The drivers of nets over FXD_ECO_FINAL_SLEW (ps, default 300, under the specification's 320 by about what sign-off's
-# extraction has read above this one), which flow/eco_swap.tcl swaps to their SLVT flavour on the database written
-# above, in a session of its own
+# The drivers of nets over FXD_ECO_FINAL_SLEW (ps, default 300: 20 ps under the specification's 320, as a margin for
+# the difference between this extraction and sign-off's), which flow/eco_swap.tcl swaps to their SLVT flavour on the
+# database written above, in a session of its own
 set aim [expr {[info exists ::env(FXD_ECO_FINAL_SLEW)] ? $::env(FXD_ECO_FINAL_SLEW) : 300.0}]
 lassign [fxd_eco_vt_swaps $::env(REPORTS_DIR)/eco_final_slew.rpt $aim] swaps left
 set stream [open $out/eco_vt_swaps.txt w]
@@ -49,7 +44,8 @@ dict for {name master} $swaps {
   puts $stream [list $name $master]
 }
 close $stream
-set line "ECO threshold swaps: [dict size $swaps] drivers of nets over $aim ps to swap to SLVT  ([join [dict keys $swaps] {, }]); [llength $left] such nets left ([join $left {, }])"
+set line "ECO threshold swaps: [dict size $swaps] drivers of nets over $aim ps to swap to SLVT"
+append line " ([join [dict keys $swaps] {, }]); [llength $left] such nets left ([join $left {, }])"
 puts $line
 puts $report $line
 close $report

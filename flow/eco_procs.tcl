@@ -63,6 +63,17 @@ proc fxd_eco_extract {spef} {
   read_spef $spef
 }
 
+# The constraints of an ECO's routed database, with the platform's derating and wire RC and the fitted layer RC
+proc fxd_eco_constraints {sdc} {
+  read_sdc $sdc
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FXD_FLOW)/layer_rc.tcl
+  set_propagated_clock [all_clocks]
+}
+
 # Worst setup and hold slack at each corner, in ps, and the count of failing endpoints
 proc fxd_eco_slack {label} {
   set line "ECO $label:"

@@ -23,13 +23,7 @@ if {[llength $swaps] == 0} {
 }
 
 read_db $out/6_1_fill.odb
-read_sdc $::env(FXD_ECO_SDC)
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FXD_FLOW)/layer_rc.tcl
-set_propagated_clock [all_clocks]
+fxd_eco_constraints $::env(FXD_ECO_SDC)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
