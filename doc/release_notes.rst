@@ -8,8 +8,9 @@ specification, section ECO revision). ``make handoff`` writes the views of each 
 ``build/handoff/fxd_eco/``: GDS, LEF abstract, Liberty for the slow and fast corners, final netlist, SPEF, the SDC
 of each mode, routed DEF and pin order (integration notes, section Views).
 
-The base ``fxd`` is signed off by run r16; the ECO revision is not. 1.0 is a hand-off of the views as they stand,
-for integration trials, with every open item below; it is not a tape-out release.
+The base ``fxd`` was signed off by run r16, with the timing ECO that routed every net again; the base at the current
+commit, whose timing ECO routes only its changed nets, is not, and neither is the ECO revision. 1.0 is a hand-off of
+the views as they stand, for integration trials, with every open item below; it is not a tape-out release.
 
 Verdicts
 ========
@@ -30,6 +31,20 @@ hand, gave SIGNOFF FAIL for ``fxd_eco`` with 26 checks passed: setup -69.6 ps at
 electrical and clocks failed only on the pending rows of r16's slew and clock-pin slew misses, which now pass and
 whose rows are removed.
 
+Run r19 (``runs/r19-kept-wires-both-ecos.rst``) built the timing ECO again with only its changed nets routed and
+every other wire kept, then the ECO revision by ``make signoff`` in a new clone at commit 2d77394, with each price
+flag one gate of its own. ``make signoff`` was stopped after the ECO revision's build, and the ECO revision's sign-off
+run was made by hand in the clone:
+
+- ``fxd`` (slack and electrical checks only, the first step of the ECO revision's build): slack passes (setup
+  +31.1 ps at SS, hold +7.2 ps); electrical fails on one pin, ``eco_slew_buf20378/A``, at 323.1 ps at SS against 320.
+- ``fxd_eco``: SIGNOFF FAIL; setup passes (+28.6 ps at SS, on a base path), hold passes (+6.6 ps), and electrical
+  fails on the same base pin (323.6 ps); 27 checks passed, equiv, rtl, gatesim, frozen, clocks, DRC,
+  LVS, routing, power and IR among them. Slack also failed on the pending row of r18's setup miss, since removed.
+
+A stage that swaps such a net's driver to its SLVT flavour on the routed database has been added since
+(``flow/eco_swap.tcl``); it has not yet been built into either revision.
+
 ``signoff run --release`` (signoff 1.6d), which applies the release bars and lets no open item stand, gave
 **SIGNOFF PASS** for ``fxd`` on r16's database (29 checks passed; the record check compared the run's figures with
 ``runs/signoff.csv`` and passed). It was not run on ``fxd_eco``, whose ordinary run fails.
@@ -46,7 +61,7 @@ kit's Verilog cell models (``make netlist-bench``), with each flop's output 10 p
 bench's own self-test had not ended in r16; with its copy's rx_ready tied at 1 and the run stopped at the first
 failure, it passed on the same final netlist in 23 minutes, run by hand.
 
-For ``fxd_eco`` (run r16; see r18 above for the latest) frozen (the base's macros, clock tree, ports, pin order and outline kept), equiv, rtl,
+For ``fxd_eco`` (run r16; see r19 above for the latest) frozen (the base's macros, clock tree, ports, pin order and outline kept), equiv, rtl,
 gatesim, crossings, DRC, LVS, routing, power (91.98 mW) and IR drop (2.87%) pass, and hold (+6.2 ps at FF). Its own
 checks pass: scan flush, reset X check and the ECO's change count (119 cells added, 0 moved or resized, 9 flops on
 leaf nets of the tree and in chains), and its netlist bench, the ECO revision's workload on its final netlist in the
@@ -60,9 +75,12 @@ What stays open
    ===========================  ====================================  ====================================================
    item                         best figure                           cause
    ===========================  ====================================  ====================================================
-   setup at SS, ``fxd_eco``     +13.5 ps in r14; -69.6 ps in r18      the rule's path to ``g_lane[2].priced_l2``: its
-                                                                      cells sized on placement estimates, which read the
-                                                                      path 195 ps too well
+   slew at SS, both revisions   none over in r16; 323.1 ps on one     a buffer of the timing ECO's electrical repair
+                                pin in r19 (323.6 ps in ``fxd_eco``)  30 um from its driver, with the other wires kept;
+                                                                      the SLVT swap of the driver is in the scripts,
+                                                                      not yet built
+   sign-off of ``fxd`` at       not run in r19                        ``make signoff`` stopped after the ECO revision's
+   this commit                                                        build, to sign that off first
    release run, ``fxd_eco``     not run                               its ordinary run fails
    ===========================  ====================================  ====================================================
 

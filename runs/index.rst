@@ -28,6 +28,7 @@ is the worst hold slack, and area is the standard-cell area with macros.
    r16   2026-12-25  make signoff       +24.7       0           +7.8      n/a         0      fxd PASS; fxd_eco -19.0, FAIL
    r17   2026-12-25  ECO rebuilt        -88.0 own   n/a         -12.3 own n/a         0      fxd_eco, 296 added, 75 resized
    r18   2026-12-25  ECO, wires kept    -69.6       -0.07       +7.6      n/a         0      fxd_eco FAIL, 26 passed
+   r19   2026-12-25  both ECOs kept     +28.6       0           +6.6      n/a         0      fxd_eco FAIL (slew), 27 passed
    ====  ==========  =================  ==========  ==========  ========  ==========  =====  ===============================
 
 Figures marked ``own`` come from the stage's own timing session after routing, not from a sign-off run: r12's sign-off
@@ -44,3 +45,6 @@ row gives the base's figures in its first columns; the ECO revision's are setup 
 r17 and r18 rebuilt only the ECO revision on r16's base, and their rows give the ECO revision's own figures. r17
 routed every net again and was stopped before sign-off (``runs/r17-eco-rebuild.rst``); r18 kept the base's wires
 in the detailed route (``runs/r18-eco-keep-wires.rst``).
+r19 built the timing ECO again with only its changed nets routed, then the ECO revision on it
+(``runs/r19-kept-wires-both-ecos.rst``); its row gives the ECO revision's figures. The new base's own slack and
+electrical checks read setup +31.1 ps, hold +7.2 ps and one pin at 323.1 ps.

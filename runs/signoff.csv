@@ -24,16 +24,16 @@ fxd_eco,bench_latency_cycles,12
 fxd_eco,bench_payload_gbps,103.92
 fxd_eco,bench_traffic_end_ns,33226.1
 fxd_eco,bench_traffic_start_ns,27897.7
-fxd_eco,cell_area_um2,14960.3
+fxd_eco,cell_area_um2,14962.2
 fxd_eco,core_area_um2,36708.9
 fxd_eco,die_area_um2,38429.6
 fxd_eco,excepted_endpoints,336
 fxd_eco,exceptions,10
-fxd_eco,hold_slack_ns,0.007576
+fxd_eco,hold_slack_ns,0.006577
 fxd_eco,max_delays_ns,11.176
 fxd_eco,period_ns,1.176
-fxd_eco,power_mw,91.9874
-fxd_eco,setup_slack_ns,-0.069636
-fxd_eco,synth_cells,81878
+fxd_eco,power_mw,91.9914
+fxd_eco,setup_slack_ns,0.028599
+fxd_eco,synth_cells,81708
 fxd_eco,timed_endpoints,62956
-fxd_eco,wire_length_um,956623
+fxd_eco,wire_length_um,958110

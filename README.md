@@ -7,36 +7,45 @@ with ten SRAM macros: four dictionary copies, the group descriptors, the message
 
 ![layout](runs/layout.png)
 
-The base design `fxd` is **signed off** by run r16 (`runs/r16-clean-clone-signoff.rst`): `make signoff` on a new
+The base design `fxd` was **signed off** by run r16 (`runs/r16-clean-clone-signoff.rst`): `make signoff` on a new
 clone inside the workspace, at commit 2ab152b, gave SIGNOFF PASS for `fxd`, 28 checks passed and the rest had
 nothing to judge. The lock check compared the committed limits with the locked ones and passed; slack passed at
 every corner in both modes (setup +24.7 ps at SS, hold +7.8 ps at FF), electrical passed with no pin over the slew
-limit, and gatesim, rtl, equiv, power, IR, DRC, LVS, clocks and mutants passed. The project's own checks on
-its final netlist passed, the netlist bench among them, except the netlist bench's self-test, which had not ended
-when r16's session did (`runs/r16-clean-clone-signoff.rst`), so that `make signoff` printed no overall verdict. Its
-copy now ties rx_ready at 1 and stops at the first BENCH FAIL, and on the same final netlist the self-test passed in
-23 minutes, nearly all of it compilation (run by hand, not inside a `make signoff`). The release run that followed (`signoff run signoff/fxd.toml --release`) gave
-SIGNOFF PASS too, 29 checks passed, the record check among them (`runs/r16-release-excerpt.txt`). The build folder was not empty: the base's stages (built by r13
-from an empty folder) and the timing ECO (built by r15) were kept by content stamp, and only the ECO revision was
-built anew. A `make signoff` from an empty build folder takes about 8.5 hours on this machine and has not been run
-at this commit.
+limit, and gatesim, rtl, equiv, power, IR, DRC, LVS, clocks and mutants passed. The release run that followed
+(`signoff run signoff/fxd.toml --release`) gave SIGNOFF PASS too, 29 checks passed, the record check among them
+(`runs/r16-release-excerpt.txt`). The build folder was not empty: the base's stages (built by r13 from an empty
+folder) and the timing ECO (built by r15) were kept by content stamp.
 
-The ECO revision `fxd_eco` is **not signed off**. Its latest sign-off, of run r18 (`runs/r18-eco-keep-wires.rst`),
-gave SIGNOFF FAIL with 26 checks passed: frozen, equiv, rtl, gatesim, crossings, DRC, LVS, routing, power, IR and
-mutants passed, hold passed at +7.6 ps, and no pin was over the slew limit and no clock pin over 60 ps at TT. Setup
-missed by 69.6 ps at SS on one endpoint, the rule's own path from lane 2's dictionary to `g_lane[2].priced_l2`, and
-stays open in `signoff/pending`. Electrical and clocks failed only on the pending rows of r16's misses, which nothing
-failed under any more and which are now removed. r18 was built by hand on r16's base with the commands of
-`make eco-final`, and signed off by hand, not from a `make signoff`. Its detailed route kept every other net's wire
-and took 43 minutes, where routing every net again had taken 1 hour 46 minutes.
+**The base at the current commit is not signed off.** The timing ECO now routes only its changed nets, with every
+other net's wire kept (run r19, `runs/r19-kept-wires-both-ecos.rst`). Its first build that way passed sign-off's
+slack checks (setup +31.1 ps at SS, hold +7.2 ps) and missed electrical by 3.1 ps on one pin (`eco_slew_buf20378/A`,
+323.1 ps at SS against 320), which stays open in `signoff/pending`. The ECO's last step now swaps the driver of such a
+net to its SLVT flavour, which keeps the wires (`flow/eco_swap.tcl`); on r19's routed database that left no pin
+over the limit in the flow's extraction, but the base has not been built and signed off with it. The whole sign-off
+of the base was not run in r19.
+
+The ECO revision `fxd_eco` is **not signed off**. Its sign-off in run r19 (`make signoff` in a new clone at commit
+2d77394 built it; the sign-off run was then made by hand in that clone, `signoff run signoff/fxd_eco.toml --record`)
+gave SIGNOFF FAIL: setup now passes (the worst endpoint is the base's `g_lane[2].u_lane.opens_l2[3]` at +28.6 ps;
+r18: -69.6 ps on the rule's own path), hold passes at +6.6 ps, and electrical fails only on the base's pin above
+(323.6 ps); 27 checks passed, among them equiv, rtl, gatesim, frozen, clocks, DRC, LVS, routing, power and IR. The
+slack check also failed on the pending row of r18's setup miss, which nothing failed under any more and which is now
+removed. The rule's flags are now one gate each (`fxd_price_flag`), which the rule's synthesis
+maps apart so that the late way hit meets only that gate. Both ECOs' detailed routes keep every other net's wire:
+r19's last attempts took 57 minutes (the timing ECO's third) and 45 (the ECO revision's second), since the router stops on a kept scan enable pin that it
+gives no access point (DRT-1231) and the script then starts again with that net released.
+
+A `make signoff` from an empty build folder takes about 7 hours on this machine (base 3.5 h, timing ECO 1.5 h, ECO
+revision 1.2 h, sign-off and checks 1 h), longer than a working session here, and has not been run at this commit.
 
 The timing ECO (`make eco`) repairs slew and capacitance, then setup with a margin of 40 ps and hold, on sign-off's
-own extraction of the routed base, and routes every net again on its guides. r10 had split each clock gate by its
+own extraction of the routed base, routes its changed nets with every other wire kept, and swaps the driver of any
+net that the new wires take over 300 ps to its SLVT flavour. r10 had split each clock gate by its
 registers' placement before the tree (`runs/r10-gate-split-tree.rst`), which removed r08's clock-slew and most of its
 hold misses. The ECO revision `fxd_eco` (price required only for limit and stop-limit orders) keeps the rule's flags
 per lane, beside each dictionary, with the way hit entering last (Funen-FXD decoder specification, section ECO
 revision); the ECO script places its cells (9 flops, each on an existing leaf net of the `clk_core` tree and in an
-existing scan chain), moves or resizes no existing cell, and routes every net again. Hand-off views of both
+existing scan chain), moves or resizes no existing cell, and routes its changed nets with every other wire kept. Hand-off views of both
 revisions are built by `make handoff`, and were built in r16.
 
 RTL freeze is declared: the RTL is frozen from run r05 on. A change to the RTL after freeze needs a reason from a
@@ -48,10 +57,10 @@ cycles, as the command notes). The core outline is fixed at 242.784 x 151.200 um
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | +24.7 ps (extracted), TT +126.5 ps, FF +172.9 ps; r10 before the timing ECO: -22.2 ps, 16 endpoints | r15, r16 |
-| hold, every mode and corner | slack >= 0 | +7.8 ps at FF, +16.3 ps at TT, +17.5 ps at SS, both modes | r15, r16 |
+| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | +24.7 ps (extracted), TT +126.5 ps, FF +172.9 ps; r19's timing ECO with kept wires: +31.1 ps; r10 before the timing ECO: -22.2 ps, 16 endpoints | r15, r16, r19 |
+| hold, every mode and corner | slack >= 0 | +7.8 ps at FF, +16.3 ps at TT, +17.5 ps at SS, both modes; r19's timing ECO with kept wires: +7.2 ps | r15, r16, r19 |
 | clock slew at registers | <= 60 ps | 31.7 ps at TT, no clock pin over | r15, r16 |
-| electrical slew | <= 320 ps | no pin over at any corner (electrical 13 of 13); r14: 323.7 ps at FF on 8 pins; r10: 441 ps, 153 pins | r15, r16 |
+| electrical slew | <= 320 ps | no pin over at any corner (electrical 13 of 13); r19's timing ECO with kept wires: **323.1 ps** at SS on one pin, open; r14: 323.7 ps at FF on 8 pins; r10: 441 ps, 153 pins | r15, r16, r19 |
 | port-register skew, clk_core | within 58.8 ps of the mean | 35.9 ps at SS, 19.2 ps at FF (sign-off's port skew check and `make measure` agree) | r14 |
 | ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r14, bench `workload` on the RTL |
 | latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r14, bench `workload` on the RTL |
@@ -66,11 +75,11 @@ cycles, as the command notes). The core outline is fixed at 242.784 x 151.200 um
 | signal routing layers | M1 to M7 | M2 to M7; 0 violations after the timing ECO's routing | r14 |
 | DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r14 |
 | coverage | >= 90% of lines and branches | 100% of lines, 100% of branches | r14 |
-| ECO revision: setup at SS | slack >= 0 | **-69.6 ps** (extracted), 1 endpoint (`g_lane[2].priced_l2`), every other endpoint met (next worst +20.1 ps); r16: -19.0 ps on 6; r14: +13.5 ps | r18 |
-| ECO revision: hold | slack >= 0 | +7.6 ps | r18 |
-| ECO revision: netlist equal to the patched RTL | proved | equiv and rtl pass | r16, r18 |
-| ECO revision: changed cells | <= 200 moved or resized; new flops on leaf nets and chains | 0 moved or resized, 296 added (9 flops, each moved to an existing leaf net of the tree and in a chain; 178 tap buffers); 999 nets routed, 99,522 wires kept | r18 |
-| ECO revision: DRC, LVS, routing, power, IR, slew | the specification's limits | pass (power 91.99 mW); no pin over the slew limit, no clock pin over 60 ps at TT; r16: 376.1 ps and 97.1 ps | r18 |
+| ECO revision: setup at SS | slack >= 0 | +28.6 ps (extracted; worst endpoint the base's `g_lane[2].u_lane.opens_l2[3]`, the rule's own endpoints not among the worst reported); r18: -69.6 ps on `g_lane[2].priced_l2`; r16: -19.0 ps | r19 |
+| ECO revision: hold | slack >= 0 | +6.6 ps | r19 |
+| ECO revision: netlist equal to the patched RTL | proved | equiv and rtl pass (28 of 43,642 compare points rest on random cycles, as the command notes) | r19 |
+| ECO revision: changed cells | <= 200 moved or resized; new flops on leaf nets and chains | 0 moved or resized, 318 added (9 flops, each on an existing leaf net of the tree and in a chain; 178 tap buffers); 519 nets routed again by the count (1,071 by the script, with the neighbours' nets), 153 of 99,473 kept wires changed by the router | r19 |
+| ECO revision: DRC, LVS, routing, power, IR, slew | the specification's limits | DRC, LVS, routing, IR and clocks pass (power 91.99 mW); slew **323.6 ps** at SS on the base's pin `eco_slew_buf20378/A` (limit 320), every other pin passes | r19 |
 
 The picture shows the routed base design signed off in r16 (the timing ECO's final database, built in r15), cells coloured by unit (blue ingress and tokenizer, green lanes, red
 group engine, orange decision, record builder and egress, purple register port, grey cells that synthesis renamed)
@@ -83,7 +92,7 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make ci` | the test command: sign-off of the sources and bench (lock, design, bench, coverage, mutants), the flow through global placement with its checks, the self-tests of the project's own checks, and the early sign-off |
 | `make synth`, `floorplan`, `place`, `cts`, `route` | flow stages (ORFS in `build/flow/`, `NUM_CORES` = 4 by default) |
 | `make final` | every stage to the final database and GDS; a stage whose inputs are unchanged in content is kept (`scripts/flow_stamp`) |
-| `make eco` | the timing ECO on the routed database, written to the flow variant `eco`, whose database is the base design's final one. It first runs the sign-off command's slack and electrical checks on the base's database (`signoff run signoff/fxd.toml -D stage=base --only slack,electrical --out build/signoff-base`) for sign-off's own extraction of the slow and fast corners, whose verdict it does not judge; then, on those parasitics (`flow/eco.tcl`), slew and capacitance repair aimed at 300 ps (`ECO_SLEW_TARGET`) against the specification's 320 ps, the loads still over given a buffer for each group of at most 12 that lie together, then setup with a margin of 40 ps (`ECO_SETUP_MARGIN`) and hold; detailed routing of every net again on its guides (`flow/eco_route.py`); fillers and the fill-stage database (`flow/eco_finish.tcl`); then the flow's final report and GDS steps. Kept while the base and its scripts, constraints and sign-off configuration are unchanged in content. `ECO_ROUTE_MODE="--rounds 3 --end-iter 10"` routes the changed nets alone with every other wire held, which converged neither on r08's timing ECO nor on r10's functional ECO (`runs/r11-timing-eco.rst`) |
+| `make eco` | the timing ECO on the routed database, written to the flow variant `eco`, whose database is the base design's final one. It first runs the sign-off command's slack and electrical checks on the base's database (`signoff run signoff/fxd.toml -D stage=base --only slack,electrical --out build/signoff-base`) for sign-off's own extraction of the slow and fast corners, whose verdict it does not judge; then, on those parasitics (`flow/eco.tcl`), slew and capacitance repair aimed at 300 ps (`ECO_SLEW_TARGET`) against the specification's 320 ps, the loads still over given a buffer for each group of at most 12 that lie together, then setup with a margin of 40 ps (`ECO_SETUP_MARGIN`) and hold; detailed routing of the changed nets with every other net's wire kept (`flow/eco_route.py --keep-wires`, which starts again with a net released when the router finds no access point on one of its kept pins, and routes every net again only if violations remain); fillers and the fill-stage database (`flow/eco_finish.tcl`); the SLVT flavour for each driver of a net that the routed wires take over 300 ps (`flow/eco_swap.tcl`); then the flow's final report and GDS steps. Kept while the base and its scripts, constraints and sign-off configuration are unchanged in content. `ECO_ROUTE_MODE="--rounds 3 --end-iter 10"` routes the changed nets alone with every other wire held, which converged neither on r08's timing ECO nor on r10's functional ECO (`runs/r11-timing-eco.rst`) |
 | `make eco-rtl` | the ECO revision's RTL: a copy of `rtl/` with `eco/rtl.patch` applied, in `build/eco/rtl` |
 | `make eco-function`, `make eco-final` | the functional ECO (`eco/price_rule.tcl`) on the base's final database (the timing ECO's), in the flow variant `fxd_eco`: placed only, or routed and taken to the final views. `make eco-final` first runs the sign-off command's slack and electrical checks on the base's final database (`--out build/signoff-eco-base`, verdict not judged) for its extraction, from which the script prints the slew and setup slack of each net that the rule taps. Every tap goes behind a buffer of its own at the net's driver, a new flop further than 3 um from its leaf of the clock tree (`FXD_ECO_LEAF_REACH`) moves to the leaf, `repair_design` sizes and buffers the rule's own nets at 220 ps and 80 um (`FXD_ECO_NET_SLEW`, `FXD_ECO_NET_LENGTH`) with every existing net held, and the rule's cells on its paths short of 80 ps (`FXD_ECO_SETUP_MARGIN`) are sized up. The detailed route keeps every other net's wire (`flow/eco_route.py --keep-wires`) and routes every net again only if violations remain |
 | `make eco-synth` | the ECO revision's RTL synthesized as the flow does, for the equivalence proof of the ECO netlist |
@@ -108,7 +117,7 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make selftests` | each of the project's own checks run once on a bad input, where it must fail |
 | `make check-placement`, `make check-floorplan` | the project's own checks of the placed database (one session for each mode: `check-placement-func`, `check-placement-shift`) and the flow settings |
 
-`make ci` took 43 minutes (2,584 s) in CI at the last landing that CI timed, against an aim of 20 and a bar of 30.
+`make ci` took 39 minutes (2,313 s) in CI at the last landing, against an aim of 20 and a bar of 30, so CI time stays open. The function sign-off now runs at a lower priority (`nice`) beside the flow, whose global placement is the longest step; its effect is read at the next CI run.
 On the machine alone (run r12, `NUM_CORES` = 14), global placement (`3_3_place_gp`, timing- and routability-driven)
 took 18 minutes 31 seconds at 207% CPU, where in CI, beside a function sign-off that took every core for its
 mutants, it had taken 31; synthesis took 4 minutes, the floorplan and I/O placement 3, the function sign-off of both
@@ -124,21 +133,24 @@ The project needs the machine's tools: `signoff` (the project's sign-off; only i
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
 Verilog. `.ci/run` installs the Debian packages that the checks use.
 
-Open items are in `signoff/pending`, one row each with its figure and cause: the ECO revision's setup.
-`runs/r18-eco-keep-wires.rst` gives the ECO revision's latest sign-off and the route that keeps the base's wires,
+Open items are in `signoff/pending`, one row each with its figure and cause: the slew of one pin of the base, in
+both revisions (run r19). `runs/r19-kept-wires-both-ecos.rst` gives both ECOs routed with the other wires kept and the
+ECO revision's latest sign-off, `runs/r18-eco-keep-wires.rst` the first such route,
 `runs/r17-eco-rebuild.rst` the attempt before it, `runs/r16-clean-clone-signoff.rst` the base's SIGNOFF PASS from
 `make signoff`, `runs/r15-scan-enable-split.rst` the timing ECO that it signed off, `runs/r14-release-signoff.rst`
 the sign-off of both revisions before it, `runs/r11-timing-eco.rst`, `runs/r10-gate-split-tree.rst` and
 `runs/r08-balanced-tree.rst` the ones before, `runs/r09-eco-changed-nets.rst` the first of the ECO revision,
 `runs/r05-first-signoff.rst` the first, and `runs/r06-clock-leaves-rc.rst` and `runs/r07-clock-tree-probes.rst` the
-runs between. No row is listed as the command's fault. Not yet done: sizing the rule's cells on a timer that reads
-sign-off's extraction for the base's nets (the sizing on placement estimates read the failing path at +125.2 ps);
-`make signoff` from an empty build folder at one commit, which takes about 8.5 hours on this machine with the
-timing ECO routing every net (base 3.5 h, timing ECO 2 h, ECO revision 1.2 h now, sign-off and checks 1 h), and
-whose first run since `flow/eco_route.py` changed will build the timing ECO again, since that file is one of its
-inputs; the release run of the ECO revision (`make release`); the flow's own timing view at global route against
-sign-off (r10's saved global-route database read -162.6 ps in a fresh session), the scan flush's capture, and the
-reset check with each reset alone. Release 1.0's notes are in `doc/release_notes.rst`.
+runs between. No row is listed as the command's fault. Not yet done: a build and sign-off of both revisions with the
+threshold swap (`make signoff`, about 4 hours on the kept base stages); `make signoff` from an empty build folder at
+one commit (about 7 hours); the release run of the ECO revision (`make release`); in r19 the base's whole sign-off,
+the ECO revision's scan flush, reset X check and netlist bench, and the netlist bench's self-test were not run, since
+`make signoff` was stopped after the ECO revision's build to sign it off first; the flow's own timing view at global
+route against sign-off (r10's saved global-route database read -162.6 ps in a fresh session), the scan flush's
+capture, and the reset check with each reset alone. The rule's sizing step prints its slack "on sign-off's extraction
+and placement estimates", but whether the timer took the re-read extraction for the base's nets was not checked
+inside the script: on r19 it read lane 2's priced_l2 at +211.6 ps where a side run of the timer with the extraction
+read the same kind of path on r16's base at +130.1 ps. Release 1.0's notes are in `doc/release_notes.rst`.
 The project's own checks can have rows in `signoff/pending` under a name that is not a configuration's (a row
 keyed `fxd:` must name one of the command's checks); none is needed now.
 
