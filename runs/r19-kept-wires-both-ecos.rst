@@ -63,7 +63,8 @@ The fix is a scripted stage on the routed database (commit 580dba2): after ``flo
 routed wires, each driver of a net with a pin over 300 ps takes the SLVT flavour of its cell, which has the same
 footprint and pins, so that no wire changes (``flow/eco_swap.tcl``). Run by hand on this routed database in a side
 folder, it swapped ``_138192_`` (OAI22x1, RVT to SLVT) and ``place12463`` (BUFx5, LVT to SLVT), and the flow's
-extraction then read 0 slew violations, with setup and hold unchanged. The new stage is an input of both ECOs'
+extraction then read 0 slew violations, with setup and hold unchanged; the scripts of commit f3a6763, which read the
+constraints through one shared procedure, gave the same swaps and figures when run the same way. The new stage is an input of both ECOs'
 stamps, so the next ``make signoff`` builds the timing ECO and the ECO revision again; r19's clone ran at 2d77394,
 before it.
 
