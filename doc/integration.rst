@@ -84,14 +84,15 @@ output sees 10 fF.
 
 .. table:: Port budgets in mode ``func``
 
-   ==================  =========  ==============================
-   ports               clock      outside delay, input and output
-   ==================  =========  ==============================
-   ``rx_*``            clk_core   765 ps
-   ``rec_*``           clk_core   530 ps
-   ``rej_*``           clk_core   470 ps
-   ``csr_*``           clk_csr    5.0 ns
-   others              clk_core   765 ps
-   ==================  =========  ==============================
+   ==============================================  =========  ==============================
+   ports                                           clock      outside delay, input and output
+   ==============================================  =========  ==============================
+   ``rx_*``                                        clk_core   765 ps
+   ``rec_*``                                       clk_core   530 ps
+   ``rej_*``                                       clk_core   470 ps
+   ``csr_*``                                       clk_csr    5.0 ns
+   ``rst_csr_n``, ``scan_in[0]``, ``scan_out[0]``  clk_csr    765 ps
+   others                                          clk_core   765 ps
+   ==============================================  =========  ==============================
 
 In mode ``shift`` both clocks run at 10 ns and every port has 5.0 ns. ``scan_en`` must be 0 in mode ``func``.

@@ -53,8 +53,7 @@ The three streaming ports follow one rule. A transfer happens at a rising edge o
 ready are both 1. Once valid is 1, the sender keeps it and its data unchanged until the transfer.
 
 * Ingress: ``rx_ready`` comes straight from a flop. The offload engine may offer a beat in any cycle, and
-  ``rx_ready`` may fall while ``rx_valid`` is 1. ``rx_ready`` is 0 while the core is in reset and while
-  ``CONTROL.QUIESCE`` is 1.
+  ``rx_ready`` may fall while ``rx_valid`` is 1. ``rx_ready`` is 0 while ``CONTROL.QUIESCE`` is 1.
 * Records: ``rec_valid`` and ``rec_data`` come from flops, and ``rec_ready`` feeds only the egress register's control.
   The two beats of a record follow each other with no other record between them, and the second carries ``rec_last``.
   A new beat can follow in the cycle after each transfer, so with ``rec_ready`` held at 1 a record takes two cycles.
@@ -62,8 +61,8 @@ ready are both 1. Once valid is 1, the sender keeps it and its data unchanged un
   Outside a core reset, ``rej_event`` keeps its value in every cycle in which ``rej_valid`` is 0, so that the session
   manager's register may load it in any cycle; before the first event its value is undefined.
 
-``rec_valid`` and ``rej_valid`` are 0 while the core is in reset. A record that was half sent when the core reset
-began is not finished.
+``rx_ready``, ``rec_valid`` and ``rej_valid`` fall within three ``clk_core`` cycles after ``rst_core_n`` falls, and
+stay 0 until the reset ends. A record that was half sent when the core reset began is not finished.
 
 Register port
 =============
@@ -107,9 +106,11 @@ Register map
    0x3000-0x30FF    message types      table   bits 7:1 row, 0 word of the row
    ===============  =================  ======  =========================================================
 
-RW* registers are written only while ``STATUS.QUIESCED`` is 1 (see Collisions). Word *w* of a row holds its bits 32w+31 to 32w. All four dictionary copies are written together by any address in
-the dictionary window, and a read returns the copy that bits 11:10 select. ``CREDITS`` reads 64, 16 and 32 when the
-block is idle.
+RW* registers are written only while ``STATUS.QUIESCED`` is 1 (see Collisions). Bits outside the listed fields of a
+register read as 0 and ignore writes. Word *w* of a row holds its bits 32w+31 to 32w, and every bit of a table row is
+stored and read back. All dictionary copies are written together by any address in the dictionary window, and a read
+returns the copy that bits 11:10 select. With ``LANES`` = 3 there are three copies, and copy 3 reads as 0.
+``CREDITS`` reads 64, 16 and 32 when the block is idle.
 
 ``STATUS.QUIESCED`` is 1 when ``CONTROL.QUIESCE`` is 1 and no beat is held anywhere between the port flops and E1,
 and no deferred check is queued. Records and events may still wait at egress.
@@ -130,9 +131,11 @@ Collisions
    counter read while the counter counts      returns the value before the increment of that cycle
    ``CONTROL.QUIESCE`` set in mid-message     beats already taken are decoded, the message stays open and
                                               continues when ``QUIESCE`` is cleared
+   table loaded while a message is open       the message's later fields may be decoded with the old or
+                                              the new contents
    W1C write while the bit is being set       the bit stays set
-   register access when ``rst_core_n``        the access stalls until the core leaves reset, then takes
-   falls                                      effect once and is acknowledged
+   register access when ``rst_core_n``        the access takes effect once, before the reset acts or after
+   falls                                      the core leaves reset, and is acknowledged
    register access when ``rst_csr_n``         may or may not have taken effect, and is not acknowledged;
    falls                                      the first access after the reset works as usual
    ingress at a core reset                    beats in flight are dropped with no record or event; the

@@ -62,8 +62,8 @@ Tags 8, 9, 35 and 10 are framing fields. They are checked by the tokenizer and n
   byte after the SOH of field 9 through the SOH of the field before field 10. Otherwise ``BODY_LENGTH``.
 * The value of field 10 (CheckSum) must be exactly three digits, and must equal the sum, modulo 256, of every byte
   from byte 0 of the message through the SOH of the field before field 10. Otherwise ``CHECKSUM``.
-* The value of field 35 (MsgType) must be one byte below 0x80 whose row in the message-type table is valid.
-  Otherwise ``MSG_TYPE``.
+* Field 35 (MsgType) is the message's first field with tag 35. Its value must be one byte below 0x80 whose row in
+  the message-type table is valid. Otherwise ``MSG_TYPE``.
 
 The message type selects the dictionary keys of all later fields. Fields before field 35, and the fields of a message
 whose field 35 is missing or malformed, are looked up with message type 0.
@@ -89,8 +89,8 @@ dictionary has 256 rows of two ways. Each way holds one 64-bit entry:
    19:14   opens         group that a count tag opens, 0 for any other field
    13      delimiter     the field starts each instance of its group
    12:7    index         bit of the required, seen and member masks; 48 to 63 for none
-   6       spare         spare attribute, stored and read back, unused by the base design
-   5:0     reserved      stored and read back, unused
+   6       spare         spare attribute, unused by the base design
+   5:0     reserved      unused
    ======  ============  =============================================================
 
 The row is found by a seeded hash with a displacement table. The key is the 27-bit word
@@ -133,7 +133,7 @@ decimals, the stored integer is the value times 10^d, and it must fit in 12 digi
 position of 12 - *d* or more, or in a fraction position beyond *d*, is a range error (``VALUE``). The magnitude
 is therefore below 10^12, which is below 2^40. ``-0`` is stored as 0.
 
-A count tag (``opens`` not 0) must in addition hold digits only, with a value from 0 to 255, else ``VALUE``.
+A count tag (``opens`` not 0) must in addition hold one to 16 digits, with a value from 0 to 255, else ``VALUE``.
 
 Repeating groups
 ----------------
@@ -157,13 +157,13 @@ fields and fields with no hit count as top-level fields.
 
 Deferred checks read the group's descriptor, one check a cycle, in the order they were queued:
 
-.. table:: Group descriptor (bits 63:0 of the group's 256-bit row; bits 255:64 stored and unused)
+.. table:: Group descriptor (bits 63:0 of the group's 256-bit row, bits 255:64 unused)
 
    ======  ==========  =====================================================
    bits    field       meaning
    ======  ==========  =====================================================
    63      valid       the group is defined
-   62      reserved
+   62      reserved    unused
    61:56   parent      group of the count tag that opens it, 0 for the top level
    55:48   max_count   largest count allowed
    47:0    required    member indices that every instance must hold
@@ -186,7 +186,7 @@ seen is a ``MISSING`` error.
    bits    field       meaning
    ======  ==========  ==========================================
    63      valid       the message type is accepted
-   62:56   reserved
+   62:56   reserved    unused
    55:48   class       copied into the record's header
    47:0    required    indices that every message of the type holds
    ======  ==========  ==========================================
@@ -231,15 +231,15 @@ must lie within the 16 bytes that start at ``8 * (offset / 8)``, so a string16 a
 
 .. table:: Record header
 
-   =====  ==================================================
+   =====  ==============================================================
    bytes  contents
-   =====  ==================================================
+   =====  ==============================================================
    0      MsgType character
    1      class from the message-type table
    2, 3   session (bits 9:0), least significant byte first
    4, 5   message number, least significant byte first
-   6, 7   message length in bytes, least significant first
-   =====  ==================================================
+   6, 7   message length in bytes modulo 65,536, least significant first
+   =====  ==============================================================
 
 The record leaves as two 256-bit beats: bytes 0 to 31 first (byte 0 in ``rec_data[7:0]``), then bytes 32 to 63 with
 ``rec_last``. Records leave in message order.
@@ -331,7 +331,8 @@ Contention adds to it as follows:
 * each deferred check of the message, and each check queued ahead of it, adds up to one cycle, plus two cycles for
   the table read and the verdict,
 * each cycle in which ``rec_ready`` is low while the record or an earlier one waits adds one cycle,
-* at ``LANES`` = 3, each beat that ends four fields and is still ahead of the last beat in the FIFO adds one cycle.
+* at ``LANES`` = 3, each beat that ends four fields adds one cycle if it is the last beat or still ahead of it in
+  the FIFO.
 
 Clocks and resets
 =================
@@ -359,8 +360,9 @@ the core domain, where it resets the core half of the handshake. Each reset must
    ``HASH_SEED``, displacement,      kept                                 kept
    ``CONTROL.QUIESCE``
    ``STATUS.CORE_RESET``             set                                  unchanged
-   register access in flight         stalls until the core leaves reset,  may or may not have taken effect,
-                                     then completes once                  and is not acknowledged
+   register access in flight         takes effect once, before the reset  may or may not have taken effect,
+                                     acts or after the core leaves        and is not acknowledged
+                                     reset, and is acknowledged
    ``csr_ack``                       unchanged                            low until the reset ends
    ================================  ===================================  ===================================
 

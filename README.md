@@ -163,10 +163,11 @@ that mutant in test `fields`. Of the mutants it draws, three survive, and no tes
 | mutant | why no test catches it |
 |---|---|
 | `rtl/fxd_numeric_point.sv` line 36, `seen \| point[j]` inverted for byte 11 of lane 2 | only a value of 12 bytes or more reaches byte 11 in lane 2, which needs empty fields in lanes 1 and 2; that is a `SYNTAX` reject, which takes precedence, so no record or event differs |
-| `rtl/fxd_csr_front.sv` line 71, `request` stuck at 0 in `!request` | it shows only if the register port's core half is reset alone by a `rst_csr_n` pulse shorter than one `clk_csr` period, which the interface does not allow (at least four cycles) |
+| `rtl/fxd_csr_front.sv` line 71, `request` stuck at 0 in `!request` | it shows only if the register port's core half is reset alone by a `rst_csr_n` pulse shorter than one `clk_csr` period, which the decoder specification does not allow (at least four cycles) |
 | `rtl/fxd_group_contexts.sv` line 230, the write of context 29 | the queue would need 29 waiting checks; the 32 descriptor credits keep it at 26 or fewer, and the deepest queue in any bench run was 23 |
 
-These are reasoned cases, not proofs; the third rests on the reset-pulse rule of the interface specification.
+These are reasoned cases, not proofs. The second rests on the reset-pulse rule of the decoder specification
+(section Clocks and resets), and the third on the 32 descriptor credits.
 
 | folder | contents |
 |---|---|
