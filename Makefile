@@ -167,6 +167,16 @@ check-placement-selftest:
 		cat build/check_placement_selftest.log; echo "check_placement passed a missing port"; exit 1; fi
 	@grep "FAIL: unmatched_port.sdc: .*rx_sessions" build/check_placement_selftest.log
 	@echo "check_placement failed on the missing port, as it must"
+	@echo "check_placement must fail on shift constraints that hold scan_en at 1 on the port, which stops every clock gate"
+	@sed -e '/^set scan_flops /d' -e 's/^set_case_analysis 1 \[get_pins .*/set_case_analysis 1 [get_ports scan_en]/' \
+		constraints/fxd_shift.sdc > build/shift_case_on_port.sdc
+	@grep -q "^set_case_analysis 1 \[get_ports scan_en\]" build/shift_case_on_port.sdc
+	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placement.tcl RUN_LOG_NAME_STEM=3_3_check_selftest_shift \
+		ODB_FILE=$(PLACED_ODB) FXD_CHECK_SDC=$(CURDIR)/build/shift_case_on_port.sdc \
+		> build/check_placement_selftest_shift.log 2>&1; then \
+		cat build/check_placement_selftest_shift.log; echo "check_placement passed unclocked registers"; exit 1; fi
+	@grep "FAIL: shift_case_on_port.sdc: There are .* unclocked register/latch pins" build/check_placement_selftest_shift.log
+	@echo "check_placement failed on the unclocked registers, as it must"
 
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan --odb $(PLACED_ODB)

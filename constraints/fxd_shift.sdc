@@ -12,9 +12,12 @@ create_clock -name clk_csr -period 10000 [get_ports clk_csr]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift: scan enable held high
-# Every scan flop takes SI and every clock gate is forced open, which is what defines this mode.
-set_case_analysis 1 [get_ports scan_en]
+# Shift: every scan flop takes SI
+# The value is held on the scan flops' SE pins, not on scan_en: OpenSTA passes no clock edge through an ICG whose SE
+# is held at 1, which would leave every register behind a clock gate unclocked. The clock gates and the macro
+# enables keep scan_en as a port with its shift budget, so the gates pass their clocks.
+set scan_flops [get_cells -filter "ref_name =~ SDFH*" *]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

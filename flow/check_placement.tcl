@@ -26,19 +26,6 @@ foreach line [split $log "\n"] {
 }
 
 # Check every endpoint and register for a clock and a constraint
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in scan shift it would leave the gated
-# registers untimed. The check moves the case value from the scan_en port to the scan flops' SE pins, which
-# leaves the clock gates open as the mode does.
-set file [open $sdc]
-set held [regexp {set_case_analysis\s+1\s+\[get_ports\s+scan_en\]} [read $file]]
-close $file
-if {$held} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables [lmap pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *]] \
-    {expr {[get_property $pin lib_pin_name] eq "SE" ? $pin : [continue]}}]
-  set_case_analysis 1 $scan_enables
-  puts "Check: scan_en held at 1 on [llength $scan_enables] scan flops"
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 utl::teeStringBegin
