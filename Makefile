@@ -174,9 +174,9 @@ check-placement-selftest:
 	@if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placement.tcl RUN_LOG_NAME_STEM=3_3_check_selftest_shift \
 		ODB_FILE=$(PLACED_ODB) FXD_CHECK_SDC=$(CURDIR)/build/shift_case_on_port.sdc \
 		> build/check_placement_selftest_shift.log 2>&1; then \
-		cat build/check_placement_selftest_shift.log; echo "check_placement passed unclocked registers"; exit 1; fi
-	@grep "FAIL: shift_case_on_port.sdc: There are .* unclocked register/latch pins" build/check_placement_selftest_shift.log
-	@echo "check_placement failed on the unclocked registers, as it must"
+		cat build/check_placement_selftest_shift.log; echo "check_placement passed the registers behind the clock gates unconstrained"; exit 1; fi
+	@grep "FAIL: shift_case_on_port.sdc: There are .* unconstrained endpoints" build/check_placement_selftest_shift.log
+	@echo "check_placement failed on the unconstrained endpoints, as it must"
 
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan --odb $(PLACED_ODB)
