@@ -95,4 +95,7 @@ output sees 10 fF.
    others                                          clk_core   765 ps
    ==============================================  =========  ==============================
 
-In mode ``shift`` both clocks run at 10 ns and every port has 5.0 ns. ``scan_en`` must be 0 in mode ``func``.
+In mode ``shift`` both clocks run at 10 ns and every port has 5.0 ns, ``scan_en`` included. The shift constraints
+hold the scan flops' SE pins at 1 rather than the ``scan_en`` port, because OpenSTA passes no clock through a clock
+gate whose test enable is held at 1. Keep it so in your own shift constraints, or the registers behind the clock gates
+go untimed. ``scan_en`` must be 0 in mode ``func``.
