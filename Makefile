@@ -451,9 +451,10 @@ eco-final-build:
 eco-synth: eco-rtl
 	$(ECO_ORFS) -j1 DESIGN_JSON=$(CURDIR)/design_eco.json synth
 
-# Changes of the ECO database against the base: moved, resized, added and removed cells, the new flops' leaf nets
-# and chain positions, and the nets to route again
-ECO_COUNT = openroad -python -exit scripts/eco_count --base $(ECO_BASE_ODB) --eco $(ECO_FUNCTION_RESULTS)/price_rule_placed.odb
+# Changes of the ECO revision's final database against the base: moved, resized, added and removed cells, the new
+# flops' leaf nets and chain positions, and the nets routed again. The final database holds the threshold swaps
+# that follow routing, which the placed one does not.
+ECO_COUNT = openroad -python -exit scripts/eco_count --base $(ECO_BASE_ODB) --eco $(ECO_FUNCTION_RESULTS)/6_final.odb
 
 eco-count:
 	$(ECO_COUNT)
