@@ -10,14 +10,14 @@ fxd,core_area_um2,36708.9
 fxd,die_area_um2,38429.6
 fxd,excepted_endpoints,336
 fxd,exceptions,10
-fxd,hold_slack_ns,0.007812
+fxd,hold_slack_ns,0.007219
 fxd,max_delays_ns,11.176
 fxd,period_ns,1.176
-fxd,power_mw,91.925
-fxd,setup_slack_ns,0.024707
+fxd,power_mw,91.9223
+fxd,setup_slack_ns,0.031089
 fxd,synth_cells,81982
-fxd,timed_endpoints,62920
-fxd,wire_length_um,950561
+fxd,timed_endpoints,65021
+fxd,wire_length_um,950852
 fxd_eco,bench_cycles,28888
 fxd_eco,bench_ingress_gbps,108.84
 fxd_eco,bench_latency_cycles,12
@@ -32,8 +32,8 @@ fxd_eco,exceptions,10
 fxd_eco,hold_slack_ns,0.006577
 fxd_eco,max_delays_ns,11.176
 fxd_eco,period_ns,1.176
-fxd_eco,power_mw,91.9914
+fxd_eco,power_mw,91.9917
 fxd_eco,setup_slack_ns,0.028599
 fxd_eco,synth_cells,81708
-fxd_eco,timed_endpoints,62956
+fxd_eco,timed_endpoints,65057
 fxd_eco,wire_length_um,958110

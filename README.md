@@ -7,36 +7,23 @@ with ten SRAM macros: four dictionary copies, the group descriptors, the message
 
 ![layout](runs/layout.png)
 
-The base design `fxd` was **signed off** by run r16 (`runs/r16-clean-clone-signoff.rst`): `make signoff` on a new
-clone inside the workspace, at commit 2ab152b, gave SIGNOFF PASS for `fxd`, 28 checks passed and the rest had
-nothing to judge. The lock check compared the committed limits with the locked ones and passed; slack passed at
-every corner in both modes (setup +24.7 ps at SS, hold +7.8 ps at FF), electrical passed with no pin over the slew
-limit, and gatesim, rtl, equiv, power, IR, DRC, LVS, clocks and mutants passed. The release run that followed
-(`signoff run signoff/fxd.toml --release`) gave SIGNOFF PASS too, 29 checks passed, the record check among them
-(`runs/r16-release-excerpt.txt`). The build folder was not empty: the base's stages (built by r13 from an empty
-folder) and the timing ECO (built by r15) were kept by content stamp.
+Both revisions are **signed off** by run r20 (`runs/r20-shift-constraints-empty-folder.rst`), the first build on
+this machine, from an empty build folder. `make final` built the base in a new clone inside the workspace, and
+`make signoff` in the same clone kept its stages by content stamp and built the timing ECO and the ECO revision. The
+clone's checkout was at commit 8b4383a when the sign-off runs began. The base took 2 hours 26 minutes at 14
+threads and `make signoff` 3 hours 2 minutes after it, every own check included. The sign-off runs gave:
 
-**The base at the current commit is not signed off.** The timing ECO now routes only its changed nets, with every
-other net's wire kept (run r19, `runs/r19-kept-wires-both-ecos.rst`). Its first build that way passed sign-off's
-slack checks (setup +31.1 ps at SS, hold +7.2 ps) and missed electrical by 3.1 ps on one pin (`eco_slew_buf20378/A`,
-323.1 ps at SS against 320), which stays open in `signoff/pending`. The ECO's last step now swaps the driver of such a
-net to its SLVT flavour, which keeps the wires (`flow/eco_swap.tcl`); on r19's routed database that left no pin
-over the limit in the flow's extraction, but the base has not been built and signed off with it. The whole sign-off
-of the base was not run in r19.
+- `fxd`: **SIGNOFF PASS**, 28 checks passed and the rest had nothing to judge. Slack passes at every corner in both
+  modes (setup +31.1 ps at SS, hold +7.2 ps at FF), and no pin is over the slew limit.
+- `fxd_eco`: **SIGNOFF PASS**, 29 checks passed, frozen among them. Setup is +28.6 ps at SS and hold +6.6 ps at FF.
 
-The ECO revision `fxd_eco` is **not signed off**. Its sign-off in run r19 (`make signoff` in a new clone at commit
-2d77394 built it; the sign-off run was then made by hand in that clone, `signoff run signoff/fxd_eco.toml --record`)
-gave SIGNOFF FAIL: setup now passes (the worst endpoint is the base's `g_lane[2].u_lane.opens_l2[3]` at +28.6 ps;
-r18: -69.6 ps on the rule's own path), hold passes at +6.6 ps, and electrical fails only on the base's pin above
-(323.6 ps); 27 checks passed, among them equiv, rtl, gatesim, frozen, clocks, DRC, LVS, routing, power and IR. The
-slack check also failed on the pending row of r18's setup miss, which nothing failed under any more and which is now
-removed. The rule's flags are now one gate each (`fxd_price_flag`), which the rule's synthesis
-maps apart so that the late way hit meets only that gate. Both ECOs' detailed routes keep every other net's wire:
-r19's last attempts took 57 minutes (the timing ECO's third) and 45 (the ECO revision's second), since the router stops on a kept scan enable pin that it
-gives no access point (DRT-1231) and the script then starts again with that net released.
-
-A `make signoff` from an empty build folder takes about 7 hours on this machine (base 3.5 h, timing ECO 1.5 h, ECO
-revision 1.2 h, sign-off and checks 1 h), longer than a working session here, and has not been run at this commit.
+Both runs read the shift constraints that hold the scan flops' SE pins at 1 rather than the `scan_en` port. OpenSTA
+passes no clock through a clock gate whose test enable is held at 1, so with the old form, mode `shift` had left
+every register behind a clock gate unclocked and untimed (20,343 endpoints without a constraint in the placement
+check). Sign-off's count of timed endpoints rose from 62,920 (r16) to 65,021, and mode `shift` needed no repair of
+its own. Its hold misses before the timing ECO were exactly mode `func`'s. The lock check compared the committed limits with
+the locked ones and passed. The release runs that followed in the same clone (`make release`, `signoff run --release`) gave SIGNOFF PASS for both,
+29 checks for `fxd` and 30 for `fxd_eco`, the record check among them (`runs/r20-release-excerpt.txt`).
 
 The timing ECO (`make eco`) repairs slew and capacitance, then setup with a margin of 40 ps and hold, on sign-off's
 own extraction of the routed base, routes its changed nets with every other wire kept, and swaps the driver of any
@@ -45,8 +32,9 @@ registers' placement before the tree (`runs/r10-gate-split-tree.rst`), which rem
 hold misses. The ECO revision `fxd_eco` (price required only for limit and stop-limit orders) keeps the rule's flags
 per lane, beside each dictionary, with the way hit entering last (Funen-FXD decoder specification, section ECO
 revision); the ECO script places its cells (9 flops, each on an existing leaf net of the `clk_core` tree and in an
-existing scan chain), moves or resizes no existing cell, and routes its changed nets with every other wire kept. Hand-off views of both
-revisions are built by `make handoff`, and were built in r16.
+existing scan chain), moves or resizes no existing cell, and routes its changed nets with every other wire kept. The
+threshold swap after routing then gave two of the base's buffers their SLVT flavour in r20. Hand-off views of both
+revisions are built by `make handoff`, and were built in r20, each with the shift constraints above.
 
 RTL freeze is declared: the RTL is frozen from run r05 on. A change to the RTL after freeze needs a reason from a
 report, a review finding or a failing test, and names that reason (Funen-FXD decoder specification, section RTL
@@ -57,31 +45,31 @@ cycles, as the command notes). The core outline is fixed at 242.784 x 151.200 um
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | +24.7 ps (extracted), TT +126.5 ps, FF +172.9 ps; r19's timing ECO with kept wires: +31.1 ps; r10 before the timing ECO: -22.2 ps, 16 endpoints | r15, r16, r19 |
-| hold, every mode and corner | slack >= 0 | +7.8 ps at FF, +16.3 ps at TT, +17.5 ps at SS, both modes; r19's timing ECO with kept wires: +7.2 ps | r15, r16, r19 |
-| clock slew at registers | <= 60 ps | 31.7 ps at TT, no clock pin over | r15, r16 |
-| electrical slew | <= 320 ps | no pin over at any corner (electrical 13 of 13); r19's timing ECO with kept wires: **323.1 ps** at SS on one pin, open; r14: 323.7 ps at FF on 8 pins; r10: 441 ps, 153 pins | r15, r16, r19 |
-| port-register skew, clk_core | within 58.8 ps of the mean | 35.9 ps at SS, 19.2 ps at FF (sign-off's port skew check and `make measure` agree) | r14 |
-| ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r14, bench `workload` on the RTL |
-| latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r14, bench `workload` on the RTL |
-| bench on the final netlist | passes | sign-off's gate-level runs pass (24 of 24), and `make netlist-bench` passes with each flop's output 10 ps behind its clock; at zero delay on r14's final netlist it never had a register write acknowledged | r16 |
-| power on the workload | recorded | 91.92 mW, 57.95 mW of it the macros' Liberty estimate | r15, r16 |
-| static IR drop per rail | <= 3% | 2.87% (20.1 mV) on VDD, 2.18% on VSS | r15, r16 |
+| core clock, func, SS with OCV | 850 MHz (1.176 ns), setup slack >= 0 | +31.1 ps (extracted), TT +124.8 ps, FF +171.8 ps; before the timing ECO: -22.2 ps, 16 endpoints | r20 |
+| hold, every mode and corner | slack >= 0 | +7.2 ps at FF, +16.1 ps at TT, +15.6 ps at SS, the same in both modes; mode shift times every register behind a clock gate | r20 |
+| clock slew at registers | <= 60 ps | 31.8 ps at TT, no clock pin over | r20 |
+| electrical slew | <= 320 ps | no pin over at any corner in either mode, worst 299.5 ps at SS (electrical 13 of 13); r19 without the threshold swap: 323.1 ps on one pin; r10: 441 ps, 153 pins | r20 |
+| port-register skew, clk_core | within 58.8 ps of the mean | 36.1 ps at SS, 19.4 ps at FF (sign-off's port skew check and `make measure` agree) | r20 |
+| ingress throughput | >= 108.8 Gb/s | 108.84 Gb/s (payload 103.92 Gb/s) | r20, bench `workload` on the RTL |
+| latency, last SOH to first record beat | <= 14 cycles | 12 cycles | r20, bench `workload` on the RTL |
+| bench on the final netlist | passes | sign-off's gate-level runs pass (24 of 24), and `make netlist-bench` passes on both revisions with each flop's output 10 ps behind its clock; at zero delay on r14's final netlist it never had a register write acknowledged | r20 |
+| power on the workload | recorded | 91.92 mW, 57.95 mW of it the macros' Liberty estimate | r15, r16, r20 |
+| static IR drop per rail | <= 3% | 2.87% (20.1 mV) on VDD, 2.18% on VSS | r20 |
 | starting utilization | 53% | 53.33% | r08 |
-| final utilization | recorded | 64.69% | r15, r16 |
+| final utilization | recorded | 64.69% | r20 |
 | outline | about 1.6:1 | core 242.784 x 151.200 um (1.61:1), die 247.104 x 155.520 um | r08 |
-| SLVT share of cells | <= 28% | 7.12% | r14 |
-| placed instances | about 50,000 | 100,431 placed cells with the 10 macros (sign-off's count; 2,082 clock gates) | r15, r16 |
-| signal routing layers | M1 to M7 | M2 to M7; 0 violations after the timing ECO's routing | r14 |
-| DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r14 |
-| coverage | >= 90% of lines and branches | 100% of lines, 100% of branches | r14 |
-| ECO revision: setup at SS | slack >= 0 | +28.6 ps (extracted; worst endpoint the base's `g_lane[2].u_lane.opens_l2[3]`, the rule's own endpoints not among the worst reported); r18: -69.6 ps on `g_lane[2].priced_l2`; r16: -19.0 ps | r19 |
-| ECO revision: hold | slack >= 0 | +6.6 ps | r19 |
-| ECO revision: netlist equal to the patched RTL | proved | equiv and rtl pass (28 of 43,642 compare points rest on random cycles, as the command notes) | r19 |
-| ECO revision: changed cells | <= 200 moved or resized; new flops on leaf nets and chains | 0 moved or resized, 318 added (9 flops, each on an existing leaf net of the tree and in a chain; 178 tap buffers); 519 nets routed again by the count (1,071 by the script, with the neighbours' nets), 153 of 99,473 kept wires changed by the router | r19 |
-| ECO revision: DRC, LVS, routing, power, IR, slew | the specification's limits | DRC, LVS, routing, IR and clocks pass (power 91.99 mW); slew **323.6 ps** at SS on the base's pin `eco_slew_buf20378/A` (limit 320), every other pin passes | r19 |
+| SLVT share of cells | <= 28% | 7.12% (`make measure`) | r20 |
+| placed instances | about 50,000 | 100,431 placed cells with the 10 macros (sign-off's count; 2,082 clock gates) | r20 |
+| signal routing layers | M1 to M7 | M2 to M7; 0 violations after the timing ECO's routing, 0 nets above M7 | r20 |
+| DRC, LVS, routing, antennas | the specification's limits | drc, lvs and routing pass; the kit has no antenna rules | r20 |
+| coverage | >= 90% of lines and branches | 100% of lines, 100% of branches | r20 |
+| ECO revision: setup at SS | slack >= 0 | +28.6 ps (extracted; worst endpoint the base's `g_lane[2].u_lane.opens_l2[3]`); r18: -69.6 ps on `g_lane[2].priced_l2`; r16: -19.0 ps | r20 |
+| ECO revision: hold | slack >= 0 | +6.6 ps at FF, both modes | r20 |
+| ECO revision: netlist equal to the patched RTL | proved | equiv and rtl pass (28 of 43,642 compare points rest on random cycles, as the command notes) | r20 |
+| ECO revision: changed cells | <= 200 moved or resized; new flops on leaf nets and chains | 318 added (9 flops, each on an existing leaf net of the tree and in a chain; 178 tap buffers), 0 moved, 2 resized (the threshold swap after routing); 519 nets routed again by the count (1,071 by the script, with the neighbours' nets), 153 of 99,473 kept wires changed by the router | r20 |
+| ECO revision: DRC, LVS, routing, power, IR, slew | the specification's limits | DRC, LVS, routing, IR, clocks and electrical pass (power 91.99 mW, worst slew 300.1 ps at SS) | r20 |
 
-The picture shows the routed base design signed off in r16 (the timing ECO's final database, built in r15), cells coloured by unit (blue ingress and tokenizer, green lanes, red
+The picture shows the routed base design signed off in r20 (the timing ECO's final database), cells coloured by unit (blue ingress and tokenizer, green lanes, red
 group engine, orange decision, record builder and egress, purple register port, grey cells that synthesis renamed)
 and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 
@@ -96,7 +84,7 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make eco-rtl` | the ECO revision's RTL: a copy of `rtl/` with `eco/rtl.patch` applied, in `build/eco/rtl` |
 | `make eco-function`, `make eco-final` | the functional ECO (`eco/price_rule.tcl`) on the base's final database (the timing ECO's), in the flow variant `fxd_eco`: placed only, or routed and taken to the final views. `make eco-final` first runs the sign-off command's slack and electrical checks on the base's final database (`--out build/signoff-eco-base`, verdict not judged) for its extraction, from which the script prints the slew and setup slack of each net that the rule taps. Every tap goes behind a buffer of its own at the net's driver, a new flop further than 3 um from its leaf of the clock tree (`FXD_ECO_LEAF_REACH`) moves to the leaf, `repair_design` sizes and buffers the rule's own nets at 220 ps and 80 um (`FXD_ECO_NET_SLEW`, `FXD_ECO_NET_LENGTH`) with every existing net held, and the rule's cells on its paths short of 80 ps (`FXD_ECO_SETUP_MARGIN`) are sized up. The detailed route keeps every other net's wire (`flow/eco_route.py --keep-wires`) and routes every net again only if violations remain |
 | `make eco-synth` | the ECO revision's RTL synthesized as the flow does, for the equivalence proof of the ECO netlist |
-| `make eco-count` | what the functional ECO changed against the base database (`scripts/eco_count`; `make eco-count-selftest` must fail on two defects) |
+| `make eco-count` | what the functional ECO changed against the base database, read from the ECO revision's final database (`scripts/eco_count`; `make eco-count-selftest` must fail on two defects) |
 | `make eco-timing` | setup at SS of the ECO revision's placed database before its detailed routing, on placement parasitics, worst of the design and through the price rule's 9 flops and 105 gates (`scripts/eco_timing.tcl`): a probe that the ECO script, which repairs no timing, does not make itself |
 | `make rc-correlation` | per-layer wire RC fitted to the sign-off extraction of the routed database, against the flow's values (`scripts/rc_correlation`; `make rc-correlation-selftest` must fail on a truncated SPEF) |
 | `make gatesim-case` | the five-cell case in which Verilator leaves a port's gate stale behind a scan flop (`tests/cases/gatesim_scan_flop`) |
@@ -117,7 +105,7 @@ and the macros in dark grey. It is made by `scripts/layout_picture.py`.
 | `make selftests` | each of the project's own checks run once on a bad input, where it must fail |
 | `make check-placement`, `make check-floorplan` | the project's own checks of the placed database (one session for each mode: `check-placement-func`, `check-placement-shift`) and the flow settings |
 
-`make ci` took 39 minutes (2,313 s) in CI at the last landing, against an aim of 20 and a bar of 30, so CI time stays open. The function sign-off now runs at a lower priority (`nice`) beside the flow, whose global placement is the longest step; its effect is read at the next CI run.
+`make ci` took 42 minutes (2,547 s) in CI at the last landing, against an aim of 20 and a bar of 30. A run of `.ci/run` on a clean clone of commit cabd96b with an empty HOME took 30 minutes 8 seconds at the lowest priority (`nice -n 19`) beside the 14-thread base flow of r20, so CI time stays open until CI itself reads under 30.
 On the machine alone (run r12, `NUM_CORES` = 14), global placement (`3_3_place_gp`, timing- and routability-driven)
 took 18 minutes 31 seconds at 207% CPU, where in CI, beside a function sign-off that took every core for its
 mutants, it had taken 31; synthesis took 4 minutes, the floorplan and I/O placement 3, the function sign-off of both
@@ -133,24 +121,22 @@ The project needs the machine's tools: `signoff` (the project's sign-off; only i
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
 Verilog. `.ci/run` installs the Debian packages that the checks use.
 
-Open items are in `signoff/pending`, one row each with its figure and cause: the slew of one pin of the base, in
-both revisions (run r19). `runs/r19-kept-wires-both-ecos.rst` gives both ECOs routed with the other wires kept and the
-ECO revision's latest sign-off, `runs/r18-eco-keep-wires.rst` the first such route,
-`runs/r17-eco-rebuild.rst` the attempt before it, `runs/r16-clean-clone-signoff.rst` the base's SIGNOFF PASS from
-`make signoff`, `runs/r15-scan-enable-split.rst` the timing ECO that it signed off, `runs/r14-release-signoff.rst`
-the sign-off of both revisions before it, `runs/r11-timing-eco.rst`, `runs/r10-gate-split-tree.rst` and
-`runs/r08-balanced-tree.rst` the ones before, `runs/r09-eco-changed-nets.rst` the first of the ECO revision,
-`runs/r05-first-signoff.rst` the first, and `runs/r06-clock-leaves-rc.rst` and `runs/r07-clock-tree-probes.rst` the
-runs between. No row is listed as the command's fault. Not yet done: a build and sign-off of both revisions with the
-threshold swap (`make signoff`, about 4 hours on the kept base stages); `make signoff` from an empty build folder at
-one commit (about 7 hours); the release run of the ECO revision (`make release`); in r19 the base's whole sign-off,
-the ECO revision's scan flush, reset X check and netlist bench, and the netlist bench's self-test were not run, since
-`make signoff` was stopped after the ECO revision's build to sign it off first; the flow's own timing view at global
-route against sign-off (r10's saved global-route database read -162.6 ps in a fresh session), the scan flush's
-capture, and the reset check with each reset alone. The rule's sizing step prints its slack "on sign-off's extraction
-and placement estimates", but whether the timer took the re-read extraction for the base's nets was not checked
-inside the script: on r19 it read lane 2's priced_l2 at +211.6 ps where a side run of the timer with the extraction
-read the same kind of path on r16's base at +130.1 ps. Release 1.0's notes are in `doc/release_notes.rst`.
+`signoff/pending` is empty: both revisions pass every check in r20. `runs/r20-shift-constraints-empty-folder.rst`
+gives that run and the shift constraints, `runs/r19-kept-wires-both-ecos.rst` both ECOs routed with the other wires
+kept, `runs/r18-eco-keep-wires.rst` the first such route, `runs/r17-eco-rebuild.rst` the attempt before it,
+`runs/r16-clean-clone-signoff.rst` the base's first SIGNOFF PASS from `make signoff`,
+`runs/r15-scan-enable-split.rst` the timing ECO that it signed off, `runs/r14-release-signoff.rst` the sign-off of
+both revisions before it, `runs/r11-timing-eco.rst`, `runs/r10-gate-split-tree.rst` and `runs/r08-balanced-tree.rst`
+the ones before, `runs/r09-eco-changed-nets.rst` the first of the ECO revision, `runs/r05-first-signoff.rst` the
+first, and `runs/r06-clock-leaves-rc.rst` and `runs/r07-clock-tree-probes.rst` the runs between. No row is listed as
+the command's fault. Not yet done: one `make signoff` from an empty build folder (r20 built the base by `make final` first, in the
+same clone); the flow's own timing view at global route against sign-off (r10's saved global-route database read
+-162.6 ps in a fresh session), the scan flush's capture, and the reset check with each reset alone. The rule's sizing
+step prints its slack "on sign-off's extraction and placement estimates", but whether the timer took the re-read
+extraction for the base's nets was not checked inside the script: on r19 it read lane 2's priced_l2 at +211.6 ps
+where a side run of the timer with the extraction read the same kind of path on r16's base at +130.1 ps. The router
+stops on kept scan enable pins of the base (DRT-1231) in both ECOs, and the route script starts again with the net
+released. Release 1.0's notes are in `doc/release_notes.rst`.
 The project's own checks can have rows in `signoff/pending` under a name that is not a configuration's (a row
 keyed `fxd:` must name one of the command's checks); none is needed now.
 
